@@ -1,0 +1,187 @@
+Correlation window lookup engine
+================================
+
+The engine returns correlation windows to the recurrent update engine of an
+optical-flow accelerator. For each query it adds the flow estimate to the
+pixel position, scales the position to four pyramid levels, reads 10 rows of
+10 INT8 taps per level from correlation crops that the DMA has staged, and
+produces a 9 x 9 window per level by separable bilinear interpolation to 12
+bits. It accepts one query every 11 cycles sustained and every 10 at best, at
+1.125 GHz (888 ps), and returns the last beat of a window within 30 cycles of
+the query's acceptance when nothing conflicts. It sits between the flow-state
+buffer and the volume-staging DMA on its west side and the recurrent update
+engine on its east side. The ports, formats and handshakes are in
+:doc:`interface`.
+
+The engine is built in ASAP7 as a top level, ``cwl_top``, with two hardened
+partitions: the gather partition ``cwl_gather``, placed once as ``u_gather``,
+and the lane ``cwl_lane``, hardened once and placed four times as ``u_lane0``
+to ``u_lane3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Memories
+   * - Top
+     - ``cwl_top``
+     - 1
+     - 12,000 of its own
+     - none
+   * - Gather partition
+     - ``cwl_gather``
+     - ``u_gather``
+     - 21,000
+     - 8 ``fakeram_256x128`` (1RW)
+   * - Lane
+     - ``cwl_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000
+     - 2 ``fakeregfile_64x64`` (1R1W)
+
+Lane n serves pyramid level n. The copies have no parameter or port that
+differs.
+
+Data flow
+---------
+
+Query ingress
+   The query port enters the gather partition at the west edge into an input
+   register and a two-entry skid buffer. The top routes only vertically over
+   a partition, so the gather forwards each packet unchanged on
+   ``fwd_query`` from its east edge.
+
+Query unit
+   The query unit in the channel east of the gather applies configuration
+   packets and gives each query a tag. It computes the position and the
+   crop-relative first row, first column and fractions of every level in two
+   pipeline stages, and sends the request to the gather.
+
+Scheduler
+   A request enters a window of ``QUERIES_IN_FLIGHT`` entries, which records
+   for every entry and level the rows still to read. Each cycle the scheduler
+   grants at most one row per bank and one per level (see `Scheduler`_).
+
+Banks
+   Row r of level n of slot s lives in bank (r + n + s) mod 4. Each bank is a
+   pair of ``fakeram_256x128``, selected by slot bit 4, at address
+   {s[3:0], n, r[3:2]}. After the read, the tap extractor takes the 10 bytes
+   from the first column on and zeroes the taps outside columns 0 to 15.
+
+Return crossbar
+   Each level's return register takes its granted row from its bank, or zeros
+   for a zero row, and drives ``ret<n>`` to lane n.
+
+Reorder
+   The lane writes each returned row into two ``fakeregfile_64x64`` side by
+   side at entry 10 x tag + row, and reads rows 0 to 9 of the oldest tag in
+   order as they become present. A row that arrives in the cycle in which it
+   is needed bypasses the memory.
+
+Interpolation
+   Nine horizontal multiply-adds per cycle form one row of nine values, and
+   nine vertical multiply-adds combine two consecutive horizontal rows and
+   round to 12 bits. Ten rows in give nine window rows out. Each multiply-add
+   is a radix-4 Booth partial product array reduced by a compressor tree into
+   one final adder, after "A Design of 16 x 16-bit Redundant Binary MAC Using
+   0.25 um CMOS Technology" (Section III) and "Design of An Efficient
+   (m, 3)-Adder Circuit for Implementation of High-Performance Multipliers"
+   (Section II).
+
+Window merge
+   Each lane's rows enter a four-entry buffer in the top's east strip. When
+   all four buffers hold row k of the oldest query, the merge writes one beat
+   into a two-entry output buffer. After row 8 the tag is freed.
+
+Fill
+   The fill port enters the gather at its west edge into an input register
+   and a four-entry buffer. A fill row is written to its SRAM in a cycle in
+   which that SRAM has no read.
+
+Scheduler
+---------
+
+The window holds up to ``QUERIES_IN_FLIGHT`` entries, ordered by age. An
+entry holds the tag, the slot, and for each level the first row r, the first
+column c, the fractions and ten pending bits, one for each row r + i of the
+tap block. Row i of level n is a zero row when r + i lies outside 0 to 15, or
+when c is -10 or 16, so that every column lies outside the crop. A zero row
+needs no bank. Any other row needs bank (r + i + n + s) mod 4.
+
+In each cycle:
+
+1. Each level's head row is the lowest pending row of the oldest entry that
+   has pending rows at that level.
+2. The levels are served one after another, starting with a pointer that
+   advances by one level every cycle. A level that is served takes the first
+   of these that applies.
+
+   a. Its head row, as a zero row, when the head row is a zero row.
+   b. Its head row, when the head row's bank is still free.
+   c. The lowest pending row, not a zero row, of the oldest entry that has
+      one at this level in a bank that is still free.
+   d. Nothing.
+
+   A granted row that needs a bank takes that bank for the cycle.
+3. Granted rows leave the pending state. An entry leaves the window in the
+   cycle in which its last row is granted.
+4. The oldest request in the request buffer enters a free entry, at most one
+   a cycle, unless a fill for its slot is still buffered in the fill path.
+
+A new entry is first granted in the cycle after it is written. The pending
+state, the allocator and its update form a loop of one cycle, kept to about
+20 gate levels. When nothing conflicts, each level's rows are granted in order,
+one a cycle.
+
+Each granted row reaches its return register three edges after the grant:
+the bank's address register, the SRAM read, and extraction with the return
+crossbar. A zero row takes the same three edges.
+
+Latency budget
+--------------
+
+Cycles count from the edge at which the query transfers on the top's port,
+without bank conflict or back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Level
+     - Edge
+   * - Ingress register, forwarded to the query unit
+     - gather, top
+     - 1
+   * - Position sum and level scaling
+     - top
+     - 2
+   * - Crop-relative request registered
+     - top
+     - 3
+   * - Request registered
+     - gather
+     - 4
+   * - Window entry written, pending rows decoded
+     - gather
+     - 5
+   * - Grants of rows 0 to 9
+     - gather
+     - 6 to 15
+   * - Address register, SRAM read, extraction and return register
+     - gather
+     - grant + 3
+   * - Lane input register
+     - lane
+     - 19 for row 9
+   * - Horizontal and vertical multiply-add, rounding, output register
+     - lane
+     - 23
+   * - Window row buffer, merge, output buffer
+     - top
+     - 25 to 26
+
+The plan is 26 cycles against the required 30, and every stage added for
+timing spends that margin. The far lanes get no extra stage.

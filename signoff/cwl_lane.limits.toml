@@ -1,0 +1,28 @@
+# Correlation window lookup engine, lane
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+# Functional clock, 1.125 GHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.025]
+
+# Scan shift, 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
