@@ -185,3 +185,101 @@ without bank conflict or back-pressure.
 
 The plan is 26 cycles against the required 30, and every stage added for
 timing spends that margin. The far lanes get no extra stage.
+
+Sizes and margins
+-----------------
+
+Each query reads 10 rows at each of four levels, 40 rows in all, from four
+banks that each give one row a cycle, and each level takes one row a cycle.
+The best rate is therefore 10 cycles per query, and the required 11 leaves a
+cycle for bank conflicts. The scheduler draws from ``QUERIES_IN_FLIGHT``
+queries at once to fill the bank slots that the oldest query cannot use.
+
+A tag is taken at edge 2 and freed after the last beat at about edge 26, and
+about 14 of those cycles are spent outside the scheduler window. At 10 cycles
+per query, six tags therefore keep at most about 4.5 queries in the window,
+and a deeper window only adds idle entries. At a depth of 2 the modelled rate
+is about 12 cycles. The depth is chosen, after the first synthesis, nearest
+the planned total of 113,000 cells among the depths whose modelled rate meets
+11 cycles on the centred and the random workloads.
+
+The latency budget above gives 26 cycles against the required 30, a margin of
+four cycles for stages that timing may add.
+
+Each 441-bit beat carries one row of all four levels, so the window port
+moves nine beats per query, 0.82 beats a cycle at the sustained rate.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``. Mission mode ``func`` runs it at 888 ps, and scan
+shift ``scan`` at 10 ns. Every register is clocked at the rising edge. The
+clock enters on the north edge above the channel east of the gather, where the
+top's clock root sits, and branches through the channels to the partitions'
+clock pins on their north edges.
+
+``rst_n`` is asynchronous at the pin. The top synchronizes it with a two-flop
+synchronizer wrapper and registers the result once more in every level, so
+that every level leaves reset at the same edge. The flops have no
+asynchronous reset. Every clock-gated register group that has a reset value
+has the reset in its gate enable. The minimum reset length is four rising
+edges of ``clk`` (see :doc:`interface`).
+
+Register groups that share an enable are clocked through the clock gate
+wrapper, an ``ICG`` cell whose test enable is ``scan_en``. Every flop is a scan
+flop. The flow replaces the flops by ``SDFH`` cells with its own script and
+stitches eight chains per level. At the top, chain k runs from ``scan_in[k]``
+through the gather, lanes 0 to 3 and the top's own flops to ``scan_out[k]``.
+
+The SRAMs have typical-only timing views, so their timing carries a 10%
+derate, and every figure that depends on them is an estimate.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The gather partition runs full height along
+the west edge, inset by a strip of about 5 um for the top's port buffers. Two
+stacked ``fakeram_256x128`` are 168 um tall, which sets the die height at
+about 180 um, and the width at about 360 um. Utilization is instance area
+(standard cells, taps and macros) over core area, as OpenROAD's floorplan
+defines it. The gather starts at 50%, about 160 um wide, and each lane at 54%,
+about 74 um by 82 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West strip
+     - Top buffers of the query and fill ports
+   * - Gather
+     - Four bank columns of two stacked SRAMs, pins facing two logic spines,
+       ingress and fill buffer at the west, scheduler, crossbar and return
+       registers at the east near mid-height
+   * - Channel east of the gather, 12 um
+     - Query unit, reset synchronizer, clock root. The near lanes' returns
+       cross it.
+   * - Lanes, 2 x 2
+     - ``u_lane0`` north-west, ``u_lane1`` south-west (near), ``u_lane2``
+       north-east, ``u_lane3`` south-east (far). South lanes R0, north lanes
+       MX.
+   * - Central channel, 12 um
+     - Far-lane returns in its west half, near-lane rows in its east half,
+       clock branches
+   * - Channel between lane columns, 12 um
+     - Far-lane returns turning north and south, near-lane rows turning into
+       the central channel
+   * - East strip
+     - Window merge, output buffer, window port buffers
+
+The lane takes returns on its west edge and drives rows on its east edge, with
+pins gathered toward its north end and ``clk`` on its north edge. The north
+lanes are mirrored, so every lane's pins face the central channel. The
+``fakeram_256x128`` pins are all on one edge in M4, so the macros are never
+rotated, only flipped to face the logic.
+
+Partitions route M1 to M6, with M2 followpins, M5 and M6 straps, and supply
+pins on M6. The top routes signals up to M7, vertically only over the
+partitions, and carries power on M7 straps down to the partitions' M6 pins and
+on M8 and M9. The static drop limit of 3% per rail is shared as 1.8% for the
+top and 1.2% inside each partition, because the drops of the levels add.

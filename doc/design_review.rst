@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it. Each finding below gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named by their ``+test=`` argument, and model
+runs by the subcommand of ``model/cwl_model.py``. The state column says
+whether the covering test or run has been run on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR1
+     - With bank = row mod 4 at every level, a query at its own crop anchor
+       reads rows 4 to 13 at all levels, so banks 0 and 1 get 12 reads and
+       no allocator does better than 12 cycles per query.
+     - serious
+     - Skew the bank by level, and by slot (DR9): bank =
+       (row + level + slot) mod 4, for reads and fills alike.
+     - Bench ``workload`` (centred and random mix); model ``rates``
+       (centred and random separately).
+     - see runs/
+   * - DR2
+     - Zero rows granted only when their level has no bank grant come last,
+       and a level free to pick any bank returns rows out of order; first
+       rows -1, 1, 2, 3 put the last beat at cycle 34.
+     - serious
+     - Within a level the head row (lowest pending row of the oldest entry)
+       has priority, and a zero row is granted without a bank when it is the
+       head row.
+     - Bench ``latency`` (windows partly outside at every side); model
+       ``latency`` for every first row and column from -10 to 16.
+     - see runs/
+   * - DR3
+     - Valid/ready between levels with registered inputs sees ready a cycle
+       late, so a row is taken twice or the rate halves.
+     - serious
+     - ``fwd_query``, ``req`` and ``row`` use valid with credits, with
+       four-entry receivers. The SoC ports keep valid/ready behind a
+       two-entry skid buffer.
+     - Bench ``backpressure`` (random ``window_ready``, no lost or repeated
+       beat).
+     - see runs/
+   * - DR4
+     - A 6-bit crop-relative position wraps, so flow +60.0 reads real taps
+       where zeros belong, and P = pixel + flow needs 22 bits.
+     - serious
+     - P is 22-bit signed, and the first row and column saturate to
+       -10 to 16.
+     - Bench ``extreme`` against the model's vectors (pixel 0 and 4095,
+       extreme flow, shift 7).
+     - see runs/
+   * - DR5
+     - A clock-gated register whose enable is low during reset keeps its
+       value, so a configuration survives reset and is unknown at power-up.
+     - serious
+     - Every gated group with a reset value has the reset in its gate
+       enable.
+     - Bench ``reset_mid`` (reset after a configuration change, then a
+       query with no new configuration); four-state Icarus simulation.
+     - bench run; Icarus simulation not yet written
+   * - DR6
+     - The request register and the window entry write cannot share a cycle
+       under the registered-input rule, so the latency table was one cycle
+       short.
+     - minor
+     - Table corrected to 26 cycles, a margin of 4.
+     - Bench ``latency`` (FIGURE window_latency_cycles).
+     - see runs/
+   * - DR7
+     - Window depths beyond about 4.5 never fill, because the reorder memory
+       holds 6 tags, and at depth 2 the rate is about 12 cycles, so choosing
+       the depth for size alone adds idle entries.
+     - minor
+     - The depth is chosen nearest the planned size among the values whose
+       modelled rate meets 11 cycles on both workloads.
+     - Model ``rates`` for depths 2 to 6, recorded with the first synthesis.
+     - see runs/
+   * - DR8
+     - One lane budget taken from the far positions misses hold at the near
+       lanes, whose return wires are short.
+     - minor
+     - Each lane port's maximum delay comes from its farthest copy and its
+       minimum from its nearest.
+     - Flat timing at FF of the four placed lanes, and the budget record.
+     - not yet run (needs routed partitions)
+   * - DR9
+     - A steady pan puts every query 2 pixels below its anchor, so with
+       (row + level) mod 4 every level has three rows in bank 3 and each
+       query takes 12 cycles.
+     - serious
+     - The slot joins the skew. Consecutive queries of different slots then
+       load different banks. A long run of one slot with one displacement
+       still needs up to 12 cycles, which is listed as open.
+     - Bench ``pan``; model ``rates`` (pan and pan on one slot).
+     - see runs/
+   * - DR10
+     - The DMA may refill a slot while an accepted query of that slot waits,
+       and a buffered fill may be overtaken by a later query of its slot.
+     - serious
+     - A slot may be refilled only after the last beat of its last query. The
+       gather holds a request out of the window while a fill for its slot is
+       buffered.
+     - Bench ``fill_read`` (fill then immediate query of the slot).
+     - see runs/
+   * - DR11
+     - Two window entries can finish in one cycle while a one-bit credit
+       reports one, so the top loses window space and finally hangs.
+     - serious
+     - The request credit counts entries of the gather's request buffer,
+       which feeds the window at most one request a cycle.
+     - Bench ``credits`` (entries finishing together at many phases, then a
+       long burst).
+     - see runs/
