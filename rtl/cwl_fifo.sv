@@ -23,7 +23,6 @@ module cwl_fifo #(
   logic [POINTER_BITS:0]   count;
   logic                    write_enable;
   logic                    pop_enable;
-  logic                    gated_clk;
 
   assign write_enable = push && !full;
   assign pop_enable = pop && not_empty;
@@ -31,16 +30,20 @@ module cwl_fifo #(
   assign full = count == DEPTH;
   assign head_data = entries[read_pointer];
 
-  // Gate the entry clock on writes
-  cwl_clock_gate u_gate (
-    .clk        (clk),
-    .enable     (write_enable),
-    .test_enable(scan_en),
-    .gated_clk  (gated_clk)
-  );
+  // Gate each entry's clock on its own write
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic gated_clk;
 
-  always_ff @(posedge gated_clk) begin
-    entries[write_pointer] <= push_data;
+    cwl_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write_enable && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entries[entry] <= push_data;
+    end
   end
 
   // Advance pointers and count
