@@ -118,7 +118,7 @@ def check_order_under_backpressure():
 
 
 def check_centred_rate():
-    interval = sustained_interval(4, workload_packets("centred", 2300))
+    interval, _ = sustained_interval(4, workload_packets("centred", 2300))
     assert abs(interval - 10.0) < 0.05, interval
 
 
