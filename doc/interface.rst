@@ -390,7 +390,8 @@ Tags
 ----
 
 The top gives each query a tag, 0 to 5 in rotation, and frees it when the
-query's last beat has transferred on the window port. A query waits in the top
+query's last beat enters the top's two-entry output buffer, since the lanes
+are done with the tag by then. A query waits in the top
 while no tag is free. Each lane stores the rows of tag t at reorder entries
 10t to 10t+9, and reads the tags in the same rotation, so a lane never has to
 refuse a row. Back-pressure on ``window_ready`` fills the top's row buffers,
