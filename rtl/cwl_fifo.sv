@@ -17,7 +17,7 @@ module cwl_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
@@ -27,12 +27,13 @@ module cwl_fifo #(
   assign write_enable = push && !full;
   assign pop_enable = pop && not_empty;
   assign not_empty = count != 0;
-  assign full = count == DEPTH;
+  assign full = count == (POINTER_BITS + 1)'(DEPTH);
   assign head_data = entries[read_pointer];
 
   // Gate each entry's clock on its own write
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic gated_clk;
+    logic             gated_clk;
+    logic [WIDTH-1:0] stored;
 
     cwl_clock_gate u_gate (
       .clk        (clk),
@@ -42,8 +43,10 @@ module cwl_fifo #(
     );
 
     always_ff @(posedge gated_clk) begin
-      entries[entry] <= push_data;
+      stored <= push_data;
     end
+
+    assign entries[entry] = stored;
   end
 
   // Advance pointers and count
