@@ -62,9 +62,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=pan",
+      "+test=config",
+      "+test=backpressure",
+      "+test=fill_read",
+      "+test=extreme",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=credits",
+      "+test=random +seed=1"
     ],
     "instance": "dut.u_gather"
   },
