@@ -82,3 +82,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# The lanes' register files, which the bench simulates around the gather partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]

@@ -64,3 +64,8 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# The crop SRAMs of the gather partition, which the bench simulates around the lane
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
