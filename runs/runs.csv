@@ -1,1 +1,15 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,slvt_pct,cells,commit
+gather_place_scan_en_563,cwl_gather,place,-112.0,-116727.4,-5.5,,,14739.5,53.2,9.1,24417,47c98a9-dirty
+gather_place_scan_en_0,cwl_gather,place,-66.2,-7606.1,-5.9,,,14726.6,53.2,9.1,24330,47c98a9-dirty
+lane_place_first,cwl_lane,place,-71.6,-1238.2,-5.3,,,2506.2,58.4,22.9,16161,47c98a9-dirty
+lane_place_second,cwl_lane,place,-103.0,-1107.9,-4.9,,,2230.4,52.0,24.7,12598,47c98a9-dirty
+gather_place_second,cwl_gather,place,-76.4,-11646.8,-6.1,,,14690.7,53.1,8.7,23927,47c98a9-dirty
+lane_place_abc_600,cwl_lane,place,-88.8,-4400.5,-7.5,,,2323.1,54.1,5.0,13813,47c98a9-dirty
+lane_place_pins_fixed,cwl_lane,place,-42.4,-359.7,-7.5,,,2221.3,51.8,24.8,12509,47c98a9-dirty
+gather_place_pins_fixed,cwl_gather,place,-54.1,-3719.1,-10.6,,,15138.1,54.7,8.9,27790,47c98a9-dirty
+top_place_standin_west_east,cwl_top,place,-15.5,-15.5,14.4,,,54223.8,85.7,8.7,15833,cb539ac-dirty
+top_place_standin_east_west,cwl_top,place,0.0,0.0,14.4,,,54223.2,85.7,8.7,15831,cb539ac-dirty
+top_place_first_views,cwl_top,place,-26.5,-26.5,8.0,,,49480.3,77.0,8.4,16277,b803899-dirty
+top_place_scan_in_west,cwl_top,place,0.0,0.0,20.6,0,,49415.3,76.9,8.7,15846,b803899-dirty
+gather_ci_supplies,cwl_gather,global_place,,,,,,,,,,47c98a9-dirty
+gather_ci_pass,cwl_gather,global_place,,,,,,,,,,47c98a9-dirty

@@ -1,0 +1,78 @@
+# Correlation window lookup engine
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= $(CURDIR)/build/flow
+export CWL_BUILD = $(BUILD)
+PARTITIONS := cwl_lane cwl_gather
+CORNERS := WC TC BC
+
+# Cells kept out of synthesis. DFFHQx4 has no scan twin, and the flow swaps
+# the remaining flops for scan flops itself.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Cells kept out of repair once the scan flops are in
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*
+
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(NUM_CORES)
+stage = flow/common/stage.sh $(1) $(2)
+
+.PHONY: all partitions abstracts ci-gather
+all: partitions
+partitions: $(addprefix place-,$(PARTITIONS))
+abstracts: $(addprefix abstract-,$(PARTITIONS))
+
+synth-%:
+	$(call stage,$*,synth) $(call orfs,$*) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth
+
+floorplan-%: synth-%
+	$(call stage,$*,floorplan) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
+
+place-%: floorplan-%
+	$(call stage,$*,place) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+
+cts-%: place-%
+	$(call stage,$*,cts) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+
+# Write the abstract from the placed database, one corner a session
+abstract-%: place-%
+	$(call stage,$*,abstract) flow/common/abstract.sh "$(call orfs,$*) DONT_USE_CELLS=\"$(FLOW_DONT_USE)\"" $(BUILD)/$*/abstract $(CORNERS)
+
+# Report timing, area and Vt share of a placed level
+report-%:
+	$(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_place
+
+# Picture of a placed level for runs/
+picture-%:
+	QT_QPA_PLATFORM=offscreen $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+		PICTURE=$(CURDIR)/runs/$*_place.png \
+		OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
+
+# Gather partition from synthesis through global placement, with the checks
+# that CI holds it to
+ci-gather:
+	rm -rf $(CURDIR)/build/ci/cwl_gather
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+		DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
+		WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
+		NUM_CORES=$(NUM_CORES) \
+		DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+		DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
+		WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
+		NUM_CORES=$(NUM_CORES) \
+		DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+		do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in func scan flow; do \
+		$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+			DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
+			WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
+			NUM_CORES=$(NUM_CORES) \
+			DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_MODE=$$mode \
+			RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
+	done
