@@ -48,7 +48,9 @@ if {$mode eq "scan"} {
 } else {
   set_input_delay {*}$outside -max 415 [get_ports {query_valid query_data[*]}]
   set_input_delay {*}$outside -max 505 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
-  set_input_delay {*}$outside -max 563 [get_ports {fwd_query_credit req_valid req_data[*]}]
+  # Give the query unit's crossings a shorter top share, since the query
+  # unit sits in the channel right against the gather's east edge.
+  set_input_delay {*}$outside -max 400 [get_ports {fwd_query_credit req_valid req_data[*]}]
   set_input_delay {*}$outside -max 563 [get_ports {rst_n scan_in[*]}]
 
   # Leave scan_en a whole cycle to spread, since it changes only ahead of
@@ -57,7 +59,7 @@ if {$mode eq "scan"} {
 
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -max 460 [get_ports {query_ready fill_ready}]
-  set_output_delay {*}$outside -max 563 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]
+  set_output_delay {*}$outside -max 400 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]
   set_output_delay {*}$outside -max 563 [get_ports {ret*_valid ret*_data[*] scan_out[*]}]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }

@@ -61,6 +61,13 @@ Because the far copies set the maximum, the near copies get the same
 budget. Its return registers stand together at mid-height, so no port is
 much nearer to its lane than another at the driving end.
 
+The query unit's crossings (``fwd_query`` and ``req``) are the exception.
+The query unit sits in the 12 um channel right against the gather's east
+edge, so the top's share there is about 100 ps of wire and skew, and the
+gather gets the rest: 400 ps of port delay and 463 ps inside. The forwarded
+query needs it, because it runs from the ingress at the gather's west edge
+across the whole partition to its east pins.
+
 Minimum delays
 --------------
 
@@ -139,14 +146,14 @@ level keeps for itself: 863 less the maximum delay.
      - 403
    * - ``cwl_gather``: ``fwd_query_valid``, ``fwd_query_data``, ``req_credit``
      - out
-     - 563
+     - 400
      - 0
-     - 300
+     - 463
    * - ``cwl_gather``: ``fwd_query_credit``, ``req_valid``, ``req_data``
      - in
-     - 563
+     - 400
      - 0
-     - 300
+     - 463
    * - ``cwl_gather``: ``ret0`` to ``ret3`` valid and data
      - out
      - 563

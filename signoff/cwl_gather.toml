@@ -42,14 +42,14 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name = "fwd_query_*"
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.563]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.563]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "ret*"
