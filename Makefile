@@ -76,3 +76,6 @@ ci-gather:
 			DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_MODE=$$mode \
 			RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
 	done
+
+include flow/cwl_top/top.mk
+include tests.mk

@@ -51,6 +51,7 @@
       "rtl/cwl_request_buffer.sv",
       "rtl/cwl_return_path.sv",
       "rtl/cwl_scheduler.sv",
+      "rtl/cwl_scheduler_position.sv",
       "rtl/cwl_sram_256x128.sv",
       "rtl/cwl_sync.sv",
       "rtl/cwl_tap_extract.sv",

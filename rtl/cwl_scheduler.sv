@@ -44,218 +44,78 @@ module cwl_scheduler
     return data[level * REQ_LEVEL_BITS + 2 * FIRST_BITS + FRACTION_BITS +: FRACTION_BITS];
   endfunction
 
-  // Window state
+  // Window state, indexed by chain position. Position k holds the level
+  // that is served k-th this cycle, so the state moves down one position
+  // every cycle as the level pointer advances.
+  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0][BANK_ROWS-1:0] bank_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 prefix_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 suffix_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      bank_base;
+  logic [LEVELS-1:0][ENTRIES-1:0]                           live;
+  logic [LEVELS-1:0][BANKS-1:0]                             candidate;
+  logic [LEVELS-1:0][BANKS-1:0][ENTRIES-1:0]                oldest;
+  logic [LEVELS-1:0][BANKS-1:0][BANKS-1:0]                  prefer;
+  logic [LEVELS-1:0][ENTRIES-1:0]                           head;
+  logic [LEVELS-1:0]                                        head_zero;
+  logic [BANKS-1:0]                                         top;
   logic [ENTRIES-1:0][REQ_BITS-1:0]                         entry_data;
-  logic [ENTRIES-1:0][LEVELS-1:0][BANKS-1:0][BANK_ROWS-1:0] pending_bank;
-  logic [ENTRIES-1:0][LEVELS-1:0][ROWS-1:0]                 pending_prefix;
-  logic [ENTRIES-1:0][LEVELS-1:0][ROWS-1:0]                 pending_suffix;
   logic [ENTRIES-1:0][ENTRIES-1:0]                          older;
   logic [LEVELS-1:0]                                        pointer;
   logic [LEVELS-1:0][ENTRIES-1:0]                           grant_entry;
 
-  // Static decode of each entry
-  logic [ENTRIES-1:0][LEVELS-1:0][BANKS-1:0][1:0]           row_class;
-  logic [ENTRIES-1:0][LEVELS-1:0][BANKS-1:0][BANKS-1:0]     class_below;
-
-  // Per-level request terms
-  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0]                has_row;
-  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0][BANK_ROWS-1:0] lowest_row;
-  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0][BANKS-1:0]     row_below;
-  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0]                older_has_row;
-  logic [LEVELS-1:0][BANKS-1:0][ENTRIES-1:0]                oldest_bank;
-  logic [LEVELS-1:0][BANKS-1:0]                             candidate;
-  logic [LEVELS-1:0][BANKS-1:0][BANKS-1:0]                  prefer;
-  logic [LEVELS-1:0][BANKS-1:0][3:0]                        candidate_row;
-
-  // Per-level head terms
-  logic [LEVELS-1:0][ENTRIES-1:0]                           any_pending;
-  logic [LEVELS-1:0][ENTRIES-1:0]                           zero_first;
-  logic [LEVELS-1:0][ENTRIES-1:0]                           oldest_any;
-  logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 lowest_zero;
-  logic [LEVELS-1:0]                                        head_zero;
-  logic [LEVELS-1:0][3:0]                                   zero_row;
+  // Next state by position
+  logic [LEVELS-1:0][ENTRIES-1:0][BANKS-1:0][BANK_ROWS-1:0] next_bank_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 next_prefix_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 next_suffix_rows;
+  logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      next_bank_base;
+  logic [LEVELS-1:0][ENTRIES-1:0]                           next_live;
+  logic [LEVELS-1:0][BANKS-1:0]                             next_candidate;
+  logic [LEVELS-1:0][BANKS-1:0][ENTRIES-1:0]                next_oldest;
+  logic [LEVELS-1:0][BANKS-1:0][BANKS-1:0]                  next_prefer;
+  logic [LEVELS-1:0][ENTRIES-1:0]                           next_head;
+  logic [LEVELS-1:0]                                        next_head_zero;
+  logic [LEVELS-1:0][BANKS-1:0]                             next_top;
 
   // Allocation
-  logic [LEVELS-1:0][LEVELS-1:0][BANKS-1:0]                 pick;
-  logic [LEVELS-1:0][BANKS-1:0]                             grant_next;
-  logic [LEVELS-1:0]                                        grant_valid_next;
+  logic [LEVELS-1:0][BANKS-1:0]                             request;
+  logic [LEVELS-1:0][BANKS-1:0]                             first;
+  logic [LEVELS:0][BANKS-1:0]                               free;
+  logic [LEVELS-1:0][BANKS-1:0]                             pick;
+  logic [LEVELS-1:0][ENTRIES-1:0]                           position_entry;
+  logic [LEVELS-1:0][3:0]                                   position_row;
+  logic [LEVELS-1:0][LEVELS-1:0]                            level_position;
   logic [ENTRIES-1:0]                                       entry_busy;
+  logic [ENTRIES-1:0]                                       entry_select;
   logic [ENTRIES-1:0]                                       entry_write;
+  logic [ENTRIES-1:0]                                       entry_clk;
+
+  // New request by level and by position
   logic [LEVELS-1:0][BANKS-1:0][BANK_ROWS-1:0]              init_bank;
   logic [LEVELS-1:0][ROWS-1:0]                              init_prefix;
   logic [LEVELS-1:0][ROWS-1:0]                              init_suffix;
-  logic [ENTRIES-1:0]                                       entry_clk;
-
-  // Decode the row class of each bank
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      for (int level = 0; level < LEVELS; level++) begin
-        logic [FIRST_BITS-1:0] first_row;
-        logic [1:0]            base;
-        first_row = row_field(entry_data[entry], level);
-        base = first_row[1:0] + 2'(level) + entry_data[entry][SLOT_LSB +: 2];
-        for (int bank = 0; bank < BANKS; bank++) begin
-          row_class[entry][level][bank] = 2'(bank) - base;
-        end
-        for (int bank = 0; bank < BANKS; bank++) begin
-          for (int other = 0; other < BANKS; other++) begin
-            class_below[entry][level][bank][other] = row_class[entry][level][bank] < row_class[entry][level][other];
-          end
-        end
-      end
-    end
-  end
-
-  // Find each entry's lowest pending row in every bank
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          logic [BANK_ROWS-1:0] rows;
-          rows = pending_bank[entry][level][bank];
-          has_row[level][entry][bank] = |rows;
-          lowest_row[level][entry][bank] = {rows[2] && !rows[1] && !rows[0], rows[1] && !rows[0], rows[0]};
-        end
-      end
-    end
-  end
-
-  // Compare lowest rows of two banks within an entry
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          for (int other = 0; other < BANKS; other++) begin
-            logic [BANK_ROWS-1:0] mine;
-            logic [BANK_ROWS-1:0] theirs;
-            mine = lowest_row[level][entry][bank];
-            theirs = lowest_row[level][entry][other];
-            row_below[level][entry][bank][other] = (mine[0] && (theirs[1] || theirs[2]))
-                                                || (mine[1] && theirs[2])
-                                                || (|(mine & theirs) && class_below[entry][level][bank][other]);
-          end
-        end
-      end
-    end
-  end
-
-  // Find the oldest entry with a row in every bank
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          older_has_row[level][entry][bank] = 1'b0;
-          for (int other = 0; other < ENTRIES; other++) begin
-            if (other != entry) begin
-              older_has_row[level][entry][bank] |= older[other][entry] && has_row[level][other][bank];
-            end
-          end
-          oldest_bank[level][bank][entry] = has_row[level][entry][bank] && !older_has_row[level][entry][bank];
-        end
-      end
-      for (int bank = 0; bank < BANKS; bank++) begin
-        candidate[level][bank] = 1'b0;
-        candidate_row[level][bank] = '0;
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          candidate[level][bank] |= has_row[level][entry][bank];
-          if (oldest_bank[level][bank][entry]) begin
-            candidate_row[level][bank] |= {lowest_row[level][entry][bank][2], lowest_row[level][entry][bank][1],
-                                           row_class[entry][level][bank]};
-          end
-        end
-      end
-    end
-  end
-
-  // Order the bank candidates by entry age, then by row
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        for (int other = 0; other < BANKS; other++) begin
-          prefer[level][bank][other] = 1'b0;
-          for (int entry = 0; entry < ENTRIES; entry++) begin
-            prefer[level][bank][other] |= oldest_bank[level][bank][entry]
-                                       && !older_has_row[level][entry][other]
-                                       && (!has_row[level][entry][other] || row_below[level][entry][bank][other]);
-          end
-        end
-      end
-    end
-  end
-
-  // Find each level's head row and whether it is a zero row
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      head_zero[level] = 1'b0;
-      zero_row[level] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        logic [ROWS-1:0] zero_rows;
-        zero_rows = pending_prefix[entry][level] | pending_suffix[entry][level];
-        any_pending[level][entry] = |has_row[level][entry] || |zero_rows;
-        zero_first[level][entry] = |pending_prefix[entry][level]
-                                || (|pending_suffix[entry][level] && !(|has_row[level][entry]));
-        lowest_zero[level][entry] = zero_rows & ~(zero_rows - 1'b1);
-      end
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        logic older_pending;
-        older_pending = 1'b0;
-        for (int other = 0; other < ENTRIES; other++) begin
-          if (other != entry) begin
-            older_pending |= older[other][entry] && any_pending[level][other];
-          end
-        end
-        oldest_any[level][entry] = any_pending[level][entry] && !older_pending;
-        head_zero[level] |= oldest_any[level][entry] && zero_first[level][entry];
-        for (int row = 0; row < ROWS; row++) begin
-          if (oldest_any[level][entry] && lowest_zero[level][entry][row]) begin
-            zero_row[level] |= 4'(row);
-          end
-        end
-      end
-    end
-  end
-
-  // Serve the levels in turn for every pointer position
-  always_comb begin
-    for (int start = 0; start < LEVELS; start++) begin
-      logic [BANKS-1:0] free;
-      free = '1;
-      for (int step = 0; step < LEVELS; step++) begin
-        int level;
-        level = (start + step) % LEVELS;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          logic first;
-          first = free[bank] && candidate[level][bank] && !head_zero[level];
-          for (int other = 0; other < BANKS; other++) begin
-            if (other != bank) begin
-              first &= !free[other] || prefer[level][bank][other];
-            end
-          end
-          pick[start][level][bank] = first;
-        end
-        free &= ~pick[start][level];
-      end
-    end
-  end
-
-  // Select the chain of the current pointer
-  always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      grant_next[level] = '0;
-      for (int start = 0; start < LEVELS; start++) begin
-        grant_next[level] |= {BANKS{pointer[start]}} & pick[start][level];
-      end
-      grant_valid_next[level] = head_zero[level] || |grant_next[level];
-    end
-  end
+  logic [LEVELS-1:0][1:0]                                   init_base;
+  logic [LEVELS-1:0][1:0]                                   init_top_bank;
+  logic [LEVELS-1:0]                                        init_zero_first;
+  logic [LEVELS-1:0][BANKS-1:0]                             init_has_row;
+  logic [LEVELS-1:0][BANKS-1:0][BANK_ROWS-1:0]              position_init_bank;
+  logic [LEVELS-1:0][ROWS-1:0]                              position_init_prefix;
+  logic [LEVELS-1:0][ROWS-1:0]                              position_init_suffix;
+  logic [LEVELS-1:0][1:0]                                   position_init_base;
+  logic [LEVELS-1:0][1:0]                                   position_init_top_bank;
+  logic [LEVELS-1:0]                                        position_init_zero_first;
+  logic [LEVELS-1:0][BANKS-1:0]                             position_init_has_row;
 
   // Pick the lowest free entry for a new request
   always_comb begin
     logic lower_free;
     lower_free = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_busy[entry] = |pending_bank[entry] || |pending_prefix[entry] || |pending_suffix[entry];
-      entry_write[entry] = request_valid && !entry_busy[entry] && !lower_free;
+      entry_busy[entry] = 1'b0;
+      for (int position = 0; position < LEVELS; position++) begin
+        entry_busy[entry] |= live[position][entry];
+      end
+      entry_select[entry] = !entry_busy[entry] && !lower_free;
+      entry_write[entry] = request_valid && entry_select[entry];
       lower_free |= !entry_busy[entry];
     end
   end
@@ -269,6 +129,7 @@ module cwl_scheduler
     logic                  all_zero;
     logic [ROWS-1:0]       in_crop;
     logic [1:0]            base;
+    logic [BANKS-1:0]      crop_count;
     for (int level = 0; level < LEVELS; level++) begin
       first_row = row_field(request_data, level);
       first_column = column_field(request_data, level);
@@ -281,6 +142,20 @@ module cwl_scheduler
         in_crop[row] = !all_zero && !init_prefix[level][row] && !init_suffix[level][row];
       end
       base = first_row[1:0] + 2'(level) + request_data[SLOT_LSB +: 2];
+      init_base[level] = base;
+      init_top_bank[level] = first_row[FIRST_BITS-1] ? base - first_row[1:0] : base;
+      init_zero_first[level] = init_prefix[level][0] || init_suffix[level][0];
+      for (int count = 1; count <= BANKS; count++) begin
+        logic signed [FIRST_BITS-1:0] signed_row;
+        signed_row = $signed(first_row);
+        crop_count[count - 1] = !all_zero && signed_row >= $signed(FIRST_BITS'(count - ROWS))
+                             && signed_row <= $signed(FIRST_BITS'(CROP_SIZE - count));
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic [1:0] distance;
+        distance = 2'(bank) - init_top_bank[level];
+        init_has_row[level][bank] = crop_count[distance];
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [1:0] bank_class;
         bank_class = 2'(bank) - base;
@@ -296,33 +171,139 @@ module cwl_scheduler
     end
   end
 
-  // Update the pending rows
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
+  // Map levels to chain positions
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int position = 0; position < LEVELS; position++) begin
+        level_position[level][position] = pointer[(level - position + LEVELS) % LEVELS];
+      end
+    end
+    for (int position = 0; position < LEVELS; position++) begin
+      position_init_bank[position] = '0;
+      position_init_prefix[position] = '0;
+      position_init_suffix[position] = '0;
+      position_init_base[position] = '0;
+      position_init_top_bank[position] = '0;
+      position_init_zero_first[position] = 1'b0;
+      position_init_has_row[position] = '0;
       for (int level = 0; level < LEVELS; level++) begin
-        logic [ROWS-1:0] zero_clear;
-        for (int bank = 0; bank < BANKS; bank++) begin
-          logic [BANK_ROWS-1:0] bank_clear;
-          bank_clear = {BANK_ROWS{grant_next[level][bank] && oldest_bank[level][bank][entry]}}
-                     & lowest_row[level][entry][bank];
-          if (reset) begin
-            pending_bank[entry][level][bank] <= '0;
-          end else begin
-            pending_bank[entry][level][bank] <= (pending_bank[entry][level][bank] & ~bank_clear)
-                                              | ({BANK_ROWS{entry_write[entry]}} & init_bank[level][bank]);
-          end
-        end
-        zero_clear = {ROWS{head_zero[level] && oldest_any[level][entry]}} & lowest_zero[level][entry];
-        if (reset) begin
-          pending_prefix[entry][level] <= '0;
-          pending_suffix[entry][level] <= '0;
-        end else begin
-          pending_prefix[entry][level] <= (pending_prefix[entry][level] & ~zero_clear)
-                                        | ({ROWS{entry_write[entry]}} & init_prefix[level]);
-          pending_suffix[entry][level] <= (pending_suffix[entry][level] & ~zero_clear)
-                                        | ({ROWS{entry_write[entry]}} & init_suffix[level]);
+        if (level_position[level][position]) begin
+          position_init_bank[position] |= init_bank[level];
+          position_init_prefix[position] |= init_prefix[level];
+          position_init_suffix[position] |= init_suffix[level];
+          position_init_base[position] |= init_base[level];
+          position_init_top_bank[position] |= init_top_bank[level];
+          position_init_zero_first[position] |= init_zero_first[level];
+          position_init_has_row[position] |= init_has_row[level];
         end
       end
+    end
+  end
+
+  // Serve the positions in order, each taking its first free bank. The
+  // chain starts from the registered first choice of position 0, and the
+  // position itself decodes the same choice from its state, which keeps the
+  // register's load small.
+  always_comb begin
+    free[0] = '1;
+    free[1] = ~top;
+    pick[0] = first[0];
+    for (int position = 1; position < LEVELS; position++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic passed;
+        pick[position][bank] = free[position][bank] && request[position][bank];
+        passed = !request[position][bank];
+        for (int other = 0; other < BANKS; other++) begin
+          if (other != bank) begin
+            pick[position][bank] &= !free[position][other] || prefer[position][bank][other];
+            passed |= free[position][other] && !prefer[position][bank][other];
+          end
+        end
+        free[position + 1][bank] = free[position][bank] && passed;
+      end
+    end
+  end
+
+  // Update every position
+  for (genvar position = 0; position < LEVELS; position++) begin : gen_position
+    cwl_scheduler_position #(
+      .ENTRIES(ENTRIES)
+    ) u_position (
+      .bank_rows       (bank_rows[position]),
+      .prefix_rows     (prefix_rows[position]),
+      .suffix_rows     (suffix_rows[position]),
+      .bank_base       (bank_base[position]),
+      .live            (live[position]),
+      .candidate       (candidate[position]),
+      .oldest          (oldest[position]),
+      .prefer          (prefer[position]),
+      .head            (head[position]),
+      .head_zero       (head_zero[position]),
+      .older           (older),
+      .request_valid   (request_valid),
+      .entry_select    (entry_select),
+      .init_bank_rows  (position_init_bank[position]),
+      .init_prefix_rows(position_init_prefix[position]),
+      .init_suffix_rows(position_init_suffix[position]),
+      .init_bank_base  (position_init_base[position]),
+      .init_top_bank   (position_init_top_bank[position]),
+      .init_zero_first (position_init_zero_first[position]),
+      .init_has_row    (position_init_has_row[position]),
+      .free            (free[position]),
+      .pick            (pick[position]),
+      .request         (request[position]),
+      .first           (first[position]),
+      .grant_entry     (position_entry[position]),
+      .grant_row       (position_row[position]),
+      .next_bank_rows  (next_bank_rows[position]),
+      .next_prefix_rows(next_prefix_rows[position]),
+      .next_suffix_rows(next_suffix_rows[position]),
+      .next_bank_base  (next_bank_base[position]),
+      .next_live       (next_live[position]),
+      .next_candidate  (next_candidate[position]),
+      .next_oldest     (next_oldest[position]),
+      .next_prefer     (next_prefer[position]),
+      .next_head       (next_head[position]),
+      .next_head_zero  (next_head_zero[position]),
+      .next_top        (next_top[position])
+    );
+  end
+
+  // Move the state one position down
+  always_ff @(posedge clk) begin
+    for (int position = 0; position < LEVELS; position++) begin
+      int target;
+      target = (position + LEVELS - 1) % LEVELS;
+      if (reset) begin
+        bank_rows[target] <= '0;
+        prefix_rows[target] <= '0;
+        suffix_rows[target] <= '0;
+        live[target] <= '0;
+        candidate[target] <= '0;
+        oldest[target] <= '0;
+        prefer[target] <= '0;
+        head[target] <= '0;
+        head_zero[target] <= 1'b0;
+      end else begin
+        bank_rows[target] <= next_bank_rows[position];
+        prefix_rows[target] <= next_prefix_rows[position];
+        suffix_rows[target] <= next_suffix_rows[position];
+        live[target] <= next_live[position];
+        candidate[target] <= next_candidate[position];
+        oldest[target] <= next_oldest[position];
+        prefer[target] <= next_prefer[position];
+        head[target] <= next_head[position];
+        head_zero[target] <= next_head_zero[position];
+      end
+      bank_base[target] <= next_bank_base[position];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      top <= '0;
+    end else begin
+      top <= next_top[1];
     end
   end
 
@@ -367,29 +348,35 @@ module cwl_scheduler
     end
   end
 
-  // Register the grants
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      grant_valid <= '0;
-    end else begin
-      grant_valid <= grant_valid_next;
-    end
-  end
-
+  // Register the grants by level
   always_ff @(posedge clk) begin
     for (int level = 0; level < LEVELS; level++) begin
+      logic               valid;
+      logic               zero;
+      logic [BANKS-1:0]   bank;
       logic [ENTRIES-1:0] entry_select;
       logic [3:0]         row_select;
-      entry_select = head_zero[level] ? oldest_any[level] : '0;
-      row_select = head_zero[level] ? zero_row[level] : '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (grant_next[level][bank]) begin
-          entry_select |= oldest_bank[level][bank];
-          row_select |= candidate_row[level][bank];
+      valid = 1'b0;
+      zero = 1'b0;
+      bank = '0;
+      entry_select = '0;
+      row_select = '0;
+      for (int position = 0; position < LEVELS; position++) begin
+        if (level_position[level][position]) begin
+          valid |= head_zero[position] || |pick[position];
+          zero |= head_zero[position];
+          bank |= pick[position];
+          entry_select |= position_entry[position];
+          row_select |= position_row[position];
         end
       end
-      grant_zero[level] <= head_zero[level];
-      grant_bank[level] <= grant_next[level];
+      if (reset) begin
+        grant_valid[level] <= 1'b0;
+      end else begin
+        grant_valid[level] <= valid;
+      end
+      grant_zero[level] <= zero;
+      grant_bank[level] <= bank;
       grant_entry[level] <= entry_select;
       grant_row[level] <= row_select;
     end
@@ -419,36 +406,38 @@ module cwl_scheduler
 
   // Check the grants
   logic [BANKS-1:0][LEVELS-1:0] bank_users;
-  logic [LEVELS-1:0]            level_hit;
+  logic [LEVELS-1:0]            position_hit;
 
   always_comb begin
-    for (int level = 0; level < LEVELS; level++) begin
-      level_hit[level] = 1'b0;
+    for (int position = 0; position < LEVELS; position++) begin
+      position_hit[position] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        bank_users[bank][level] = grant_next[level][bank];
+        bank_users[bank][position] = pick[position][bank];
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          level_hit[level] |= grant_next[level][bank] && oldest_bank[level][bank][entry]
-                           && |(lowest_row[level][entry][bank] & pending_bank[entry][level][bank]);
+          position_hit[position] |= pick[position][bank] && oldest[position][bank][entry]
+                                 && |bank_rows[position][entry][bank];
         end
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        level_hit[level] |= head_zero[level] && oldest_any[level][entry]
-                         && |(lowest_zero[level][entry] & (pending_prefix[entry][level] | pending_suffix[entry][level]));
+        position_hit[position] |= head_zero[position] && head[position][entry]
+                               && |(prefix_rows[position][entry] | suffix_rows[position][entry]);
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (reset) top == first[0]);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank_check
     assert property (@(posedge clk) disable iff (reset)
       (bank_users[bank] & (bank_users[bank] - 1'b1)) == '0);
   end
 
-  for (genvar level = 0; level < LEVELS; level++) begin : gen_level_check
+  for (genvar position = 0; position < LEVELS; position++) begin : gen_position_check
     assert property (@(posedge clk) disable iff (reset)
-      !(head_zero[level] && |grant_next[level])
-      && (grant_next[level] & (grant_next[level] - 1'b1)) == '0);
+      !(head_zero[position] && |pick[position])
+      && (pick[position] & (pick[position] - 1'b1)) == '0);
     assert property (@(posedge clk) disable iff (reset)
-      !grant_valid_next[level] || level_hit[level]);
+      !(head_zero[position] || |pick[position]) || position_hit[position]);
   end
 
 endmodule

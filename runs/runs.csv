@@ -13,3 +13,4 @@ top_place_first_views,cwl_top,place,-26.5,-26.5,8.0,,,49480.3,77.0,8.4,16277,b80
 top_place_scan_in_west,cwl_top,place,0.0,0.0,20.6,0,,49415.3,76.9,8.7,15846,b803899-dirty
 gather_ci_supplies,cwl_gather,global_place,,,,,,,,,,47c98a9-dirty
 gather_ci_pass,cwl_gather,global_place,,,,,,,,,,47c98a9-dirty
+top_place_repeat,cwl_top,place,0.0,0.0,20.6,0,,49415.3,76.9,8.7,15846,c750792-dirty

@@ -1,0 +1,37 @@
+# Top level flow configuration
+
+export DESIGN_NAME = cwl_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+export CWL_TOP_FLOW = $(CWL_FLOW)/cwl_top
+
+# Own RTL only, since the partitions come as abstracts
+export VERILOG_FILES = $(shell python3 $(CWL_TOP_FLOW)/top_rtl_files.py $(RTL_DIR) cwl_top cwl_gather cwl_lane)
+
+# Partition abstracts, one view a corner. CWL_ABSTRACTS may point elsewhere
+# for views of the planned sizes.
+CWL_ABSTRACTS ?= $(CWL_HOME)/build/flow
+CWL_GATHER_VIEWS ?= $(CWL_ABSTRACTS)/cwl_gather/abstract
+CWL_LANE_VIEWS ?= $(CWL_ABSTRACTS)/cwl_lane/abstract
+export ADDITIONAL_LEFS = $(CWL_GATHER_VIEWS)/cwl_gather.lef $(CWL_LANE_VIEWS)/cwl_lane.lef
+export ADDITIONAL_LIBS = $(CWL_GATHER_VIEWS)/cwl_gather_WC.lib $(CWL_LANE_VIEWS)/cwl_lane_WC.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CWL_GATHER_VIEWS)/cwl_gather_BC.lib $(CWL_LANE_VIEWS)/cwl_lane_BC.lib
+
+# Outline, partitions and ports
+export PRE_FLOORPLAN_TCL = $(CWL_TOP_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CWL_TOP_FLOW)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(CWL_TOP_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(CWL_TOP_FLOW)/scan_stitch.tcl
+
+# The macro placer still runs after the placement hook and stops on a fixed
+# partition whose halo leaves the core, so its halo is the rows' halo.
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Signals up to M7, supplies on M7 to M9
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(CWL_TOP_FLOW)/pdn.tcl
+
+# Placement of the top's own cells in the strips and channels
+export PLACE_DENSITY = 0.60
