@@ -27,7 +27,7 @@ whether the covering test or run has been run on the design as it stands.
        (row + level + slot) mod 4, for reads and fills alike.
      - Bench ``workload`` (centred and random mix); model ``rates``
        (centred and random separately).
-     - see runs/
+     - passed: bench 10.06 cycles; model 10.00 centred, 10.01 random
    * - DR2
      - Zero rows granted only when their level has no bank grant come last,
        and a level free to pick any bank returns rows out of order; first
@@ -38,7 +38,7 @@ whether the covering test or run has been run on the design as it stands.
        head row.
      - Bench ``latency`` (windows partly outside at every side); model
        ``latency`` for every first row and column from -10 to 16.
-     - see runs/
+     - passed: bench 26 cycles; model at most 28 over every first row and column
    * - DR3
      - Valid/ready between levels with registered inputs sees ready a cycle
        late, so a row is taken twice or the rate halves.
@@ -48,7 +48,7 @@ whether the covering test or run has been run on the design as it stands.
        two-entry skid buffer.
      - Bench ``backpressure`` (random ``window_ready``, no lost or repeated
        beat).
-     - see runs/
+     - passed
    * - DR4
      - A 6-bit crop-relative position wraps, so flow +60.0 reads real taps
        where zeros belong, and P = pixel + flow needs 22 bits.
@@ -57,7 +57,7 @@ whether the covering test or run has been run on the design as it stands.
        -10 to 16.
      - Bench ``extreme`` against the model's vectors (pixel 0 and 4095,
        extreme flow, shift 7).
-     - see runs/
+     - passed, every beat equal to the model's
    * - DR5
      - A clock-gated register whose enable is low during reset keeps its
        value, so a configuration survives reset and is unknown at power-up.
@@ -66,7 +66,7 @@ whether the covering test or run has been run on the design as it stands.
        enable.
      - Bench ``reset_mid`` (reset after a configuration change, then a
        query with no new configuration); four-state Icarus simulation.
-     - bench run; Icarus simulation not yet written
+     - passed: bench ``reset_mid``; ``tests/xcheck`` passed
    * - DR6
      - The request register and the window entry write cannot share a cycle
        under the registered-input rule, so the latency table was one cycle
@@ -74,7 +74,7 @@ whether the covering test or run has been run on the design as it stands.
      - minor
      - Table corrected to 26 cycles, a margin of 4.
      - Bench ``latency`` (FIGURE window_latency_cycles).
-     - see runs/
+     - passed: 26 cycles
    * - DR7
      - Window depths beyond about 4.5 never fill, because the reorder memory
        holds 6 tags, and at depth 2 the rate is about 12 cycles, so choosing
@@ -83,7 +83,7 @@ whether the covering test or run has been run on the design as it stands.
      - The depth is chosen nearest the planned size among the values whose
        modelled rate meets 11 cycles on both workloads.
      - Model ``rates`` for depths 2 to 6, recorded with the first synthesis.
-     - see runs/
+     - run: depth 4 kept (``runs/first_synthesis.rst``)
    * - DR8
      - One lane budget taken from the far positions misses hold at the near
        lanes, whose return wires are short.
@@ -101,7 +101,7 @@ whether the covering test or run has been run on the design as it stands.
        load different banks. A long run of one slot with one displacement
        still needs up to 12 cycles, which is listed as open.
      - Bench ``pan``; model ``rates`` (pan and pan on one slot).
-     - see runs/
+     - bench ``pan`` passed at 10.00; one slot 12.00 in the model, open
    * - DR10
      - The DMA may refill a slot while an accepted query of that slot waits,
        and a buffered fill may be overtaken by a later query of its slot.
@@ -110,7 +110,7 @@ whether the covering test or run has been run on the design as it stands.
        gather holds a request out of the window while a fill for its slot is
        buffered.
      - Bench ``fill_read`` (fill then immediate query of the slot).
-     - see runs/
+     - passed
    * - DR11
      - Two window entries can finish in one cycle while a one-bit credit
        reports one, so the top loses window space and finally hangs.
@@ -119,4 +119,4 @@ whether the covering test or run has been run on the design as it stands.
        which feeds the window at most one request a cycle.
      - Bench ``credits`` (entries finishing together at many phases, then a
        long burst).
-     - see runs/
+     - passed

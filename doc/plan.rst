@@ -283,3 +283,125 @@ pins on M6. The top routes signals up to M7, vertically only over the
 partitions, and carries power on M7 straps down to the partitions' M6 pins and
 on M8 and M9. The static drop limit of 3% per rail is shared as 1.8% for the
 top and 1.2% inside each partition, because the drops of the levels add.
+
+First synthesis and window depth
+--------------------------------
+
+The first synthesis at full size gives the logic cells below, counted as the
+sign-off size check counts them (buffers and ties aside, from the synthesized
+netlist, ``signoff run --only size``). The top's figure is its own logic, with
+the partitions as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Logic cells
+     - Registers
+     - Copies
+     - Logic cells placed
+   * - ``cwl_top``
+     - 12,000
+     - 14,538
+     - 4,012
+     - 1
+     - 14,538
+   * - ``cwl_gather``
+     - 21,000
+     - 24,110
+     - 3,918
+     - 1
+     - 24,110
+   * - ``cwl_lane``
+     - 20,000
+     - 11,236
+     - 1,075
+     - 4
+     - 44,944
+   * - Total
+     - 113,000
+     -
+     -
+     -
+     - 83,592
+
+The lane is about half its estimate. Its multiply-adds are 9-bit by 8-bit
+Booth arrays of five partial products, which are smaller than the estimate
+assumed, and the lane holds no more storage than the reorder memory and one
+row per stage.
+
+The model's rate table (``python3 model/cwl_model.py rates``, 2,000 queries
+after 200 of warm-up, slots in rotation) gives the sustained query interval
+in cycles for each window depth, and the share of cycles in which every
+window entry is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Depth 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - centred
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+   * - random
+     - 10.04
+     - 10.00
+     - 10.01
+     - 10.01
+     - 10.01
+   * - mixed (the bench's workload)
+     - 10.03
+     - 10.01
+     - 10.00
+     - 10.00
+     - 10.00
+   * - pan, slots in rotation
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+   * - pan, one slot
+     - 12.00
+     - 12.00
+     - 12.00
+     - 12.00
+     - 12.00
+   * - window full, random
+     - 0.90
+     - 0.90
+     - 0.13
+     - 0.00
+     - 0.00
+   * - window full, centred
+     - 0.90
+     - 0.90
+     - 0.90
+     - 0.50
+     - 0.00
+
+Every depth meets 11 cycles on the centred and random workloads. The rule
+(c) of the scheduler lets a level that lost its head row's bank take a row of
+the second entry, so a depth of 2 already reaches about 10 cycles in the
+model, better than the 12 that the plan expected. The sixth entry is never
+taken, and the fifth only on the centred and pan workloads, where it leaves
+the rate unchanged. Depths 5 and 6 therefore only add idle entries. Of the
+depths that remain, 4 gives the total nearest the planned size, so
+``QUERIES_IN_FLIGHT`` stays at 4.
+
+At every depth the total stays near 84,000 cells, about 26% below the planned
+113,000, almost all of it in the lanes. The planned size of the engine is
+therefore corrected to 84,000 cells from the synthesized netlists, and no
+logic is added to reach the old figure.
+
+A run of queries all on one slot with one displacement (a steady pan of one
+crop) still takes 12 cycles per query at every depth, because the same bank
+holds three rows of every level. This is open.
