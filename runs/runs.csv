@@ -16,3 +16,4 @@ gather_ci_pass,cwl_gather,global_place,,,,,,,,,,47c98a9-dirty
 top_place_repeat,cwl_top,place,0.0,0.0,20.6,0,,49415.3,76.9,8.7,15846,c750792-dirty
 lane_place_outline_54,cwl_lane,place,-26.0,-278.6,-7.4,,,2218.1,57.0,24.8,12519,c669bc0
 gather_place_scheduler_positions,cwl_gather,place,0.0,0.0,-10.6,,,15126.0,54.6,12.6,27479,c669bc0
+top_place_lane_outline_54,cwl_top,place,0.0,0.0,20.6,,,47781.1,74.3,8.6,15900,4b8b945
