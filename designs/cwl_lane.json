@@ -72,6 +72,7 @@
       "+test=backpressure",
       "+test=fill_read",
       "+test=extreme",
+      "+test=timing",
       "+test=reset_mid",
       "+test=reset_min",
       "+test=credits",

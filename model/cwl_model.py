@@ -29,6 +29,7 @@ USAGE = """usage:
   python3 model/cwl_model.py rates
   python3 model/cwl_model.py latency
   python3 model/cwl_model.py vectors OUTDIR
+  python3 model/cwl_model.py timing OUTDIR
   python3 model/cwl_model.py selftest"""
 
 
@@ -44,6 +45,10 @@ def main(arguments):
     if command == "vectors" and len(arguments) == 2:
         from vectors import write_vectors
         write_vectors(arguments[1])
+        return 0
+    if command == "timing" and len(arguments) == 2:
+        from timing_vectors import write_timing_vectors
+        write_timing_vectors(arguments[1])
         return 0
     if command == "selftest" and len(arguments) == 1:
         from selftest import run_selftest

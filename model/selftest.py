@@ -7,6 +7,7 @@ import tempfile
 
 from performance import lone_latency, offset_packets, sustained_interval
 from timing_model import Engine
+from timing_vectors import timing_edges, write_timing_vectors
 from vectors import write_vectors
 from window_model import (
     Configuration,
@@ -130,6 +131,22 @@ def check_vectors_current():
             assert filecmp.cmp(os.path.join(directory, name), committed, shallow=False), name
 
 
+def check_timing_vectors_current():
+    with tempfile.TemporaryDirectory() as directory:
+        write_timing_vectors(directory, report=False)
+        for name in ("timing_packets.hex", "timing_ready.hex", "timing_edges.hex"):
+            committed = os.path.join(REPOSITORY, "tests", "cases", name)
+            assert filecmp.cmp(os.path.join(directory, name), committed, shallow=False), name
+
+
+def check_timing_stream():
+    # Start with a lone centred query, keep configuration packets back to back, and back up the query port
+    _, gaps, _, accepts, beats = timing_edges()
+    assert beats[8] - accepts[0] == 26, beats[8]
+    assert accepts[3:11] == list(range(accepts[3], accepts[3] + 8)), accepts[3:11]
+    assert any(later - earlier > 1 and gap == 0 for earlier, later, gap in zip(accepts, accepts[1:], gaps[1:]))
+
+
 CHECKS = [
     check_hand_worked_value,
     check_rounding_half_up,
@@ -141,6 +158,8 @@ CHECKS = [
     check_order_under_backpressure,
     check_centred_rate,
     check_vectors_current,
+    check_timing_vectors_current,
+    check_timing_stream,
 ]
 
 

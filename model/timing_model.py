@@ -7,8 +7,10 @@
 # its register is written. The query that transfers at edge 0 reaches the
 # ingress register at edge 0.
 #
-# The ingress is a queue of two entries whose ready is taken from the count
-# after the previous edge, which stands for the input register and skid buffer.
+# The ingress has an input register and a two-entry skid buffer. Ready after
+# an edge is high when the skid entries after the edge, plus one while ready
+# was high, come to at most one. Whether the next cycle forwards the input
+# register or the skid head is decided a cycle ahead and registered.
 #
 # The query unit decides at its first stage from the forwarded packet, so a
 # query forwarded at edge 1 takes its tag at edge 2. The request register
@@ -16,25 +18,31 @@
 # entry at edge 5.
 #
 # A credit crossing is modelled as a counter, a one-cycle pulse from the
-# receiver and one input register at the sender. The sender may spend a pulse
-# in the cycle after its input register took it, a round trip of four cycles.
+# receiver and one input register at the sender. The lane spends a pulse in
+# the cycle after its input register took it. The ingress and the query unit
+# spend it only once it is in their counters, a cycle later, because their
+# send decisions are registered.
 #
 # A window entry that leaves at edge e is free for the request buffer only
 # from edge e + 1, because the allocator reads the registered valid bits.
 #
 # Bank reads and zero rows reach the return register three edges after the
 # grant and the lane input register one edge later. The lane reads one row a
-# cycle in tag rotation, at the earliest in the cycle after the row is in its
-# input register. A window row leaves the lane output register three edges
-# after the read of its second row.
+# cycle in tag rotation. It takes a row from its input register in the cycle
+# after the row arrives, or from the register that holds the last arrival a
+# cycle later. An older row is read from the register file and loaded a cycle
+# after the read, and such reads follow each other while the next row is
+# already stored. A window row leaves the lane output register three edges
+# after the load of its second row.
 #
 # The lane pipeline stalls as a whole while its next window row has no row
 # credit.
 #
 # The top's row buffer takes a lane row one edge after the lane sends it. The
 # merge writes the output buffer when all four heads are present, and the
-# port offers the beat from the next cycle. A tag is free for a new query
-# from the edge after its last beat transfers.
+# port offers the beat from the next cycle. The merge frees a tag as the last
+# beat enters the output buffer, and the query unit counts it free one edge
+# later.
 #
 # Fills are not modelled, so no request waits for a buffered fill.
 
@@ -64,13 +72,14 @@ GRANT_TO_LANE = 4
 
 
 class CreditLink:
-    def __init__(self, depth):
+    def __init__(self, depth, bypass=True):
         self.count = depth
+        self.bypass = bypass
         self.returned = False
         self.pulse = False
 
     def available(self):
-        return self.count + int(self.returned) > 0
+        return self.count + int(self.bypass and self.returned) > 0
 
     def step(self, send, free):
         """Advance one edge with the sender's transfer and the receiver's freed entry."""
@@ -106,6 +115,7 @@ class Lane:
         self.arrival = [[None] * TAPS for _ in range(TAGS)]
         self.tag = 0
         self.row = 0
+        self.pending = None
         self.read_stage = None
         self.horizontal_stage = None
         self.vertical_stage = None
@@ -122,40 +132,57 @@ class Lane:
             self.vertical_stage = self.horizontal_stage
             self.horizontal_stage = self.read_stage
             self.read_stage = None
+            cycle = edge - 1
             arrival = self.arrival[self.tag][self.row]
-            if arrival is not None and arrival <= edge - 1:
-                self.read_stage = (self.tag, self.row)
-                self.arrival[self.tag][self.row] = None
-                self.row += 1
-                if self.row == TAPS:
-                    self.row = 0
-                    self.tag = (self.tag + 1) % TAGS
+            if self.pending is not None:
+                self.read_stage = self.pending
+                self.pending = None
+                if arrival is not None and arrival <= cycle - 1:
+                    self.pending = self.claim()
+            elif arrival is not None and arrival >= cycle - 1:
+                self.read_stage = self.claim()
+            elif arrival is not None:
+                self.pending = self.claim()
         self.credit.step(sent is not None, credit_freed)
         return sent
+
+    def claim(self):
+        claimed = (self.tag, self.row)
+        self.arrival[self.tag][self.row] = None
+        self.row += 1
+        if self.row == TAPS:
+            self.row = 0
+            self.tag = (self.tag + 1) % TAGS
+        return claimed
 
 
 class Engine:
     """Cycle model from the query port to the window port."""
 
-    def __init__(self, depth, packets, offer_edges=None, window_ready=None, requests=None):
+    def __init__(self, depth, packets, offer_edges=None, window_ready=None, requests=None, gaps=None):
         self.depth = depth
         self.packets = list(packets)
         self.offer_edges = list(offer_edges) if offer_edges is not None else [0] * len(self.packets)
+        self.gaps = list(gaps) if gaps is not None else [0] * len(self.packets)
         self.window_ready = window_ready or (lambda edge: True)
         self.requests = self.resolve_requests(requests)
 
         self.edge = 0
         self.next_packet = 0
+        self.last_accept = -1
         self.query_ready = True
+        self.input_packet = None
+        self.send_input = False
+        self.send_skid = False
         self.ingress = deque()
-        self.fwd = CreditLink(FWD_QUERY_DEPTH)
+        self.fwd = CreditLink(FWD_QUERY_DEPTH, bypass=False)
         self.query_buffer = deque()
 
         self.tags_in_use = 0
         self.allocate_pointer = 0
         self.stage2 = None
         self.stage3 = None
-        self.req = CreditLink(REQ_DEPTH)
+        self.req = CreditLink(REQ_DEPTH, bypass=False)
         self.request_register = None
         self.request_buffer = deque()
         self.window = []
@@ -167,6 +194,7 @@ class Engine:
         self.output = deque()
         self.output_count = 0
         self.tag_query = {}
+        self.release_pending = 0
 
         self.accept_edge = {}
         self.issue_edge = {}
@@ -228,15 +256,15 @@ class Engine:
     def step(self):
         edge = self.edge = self.edge + 1
 
-        # Window port and tag release
-        released = 0
+        # Window port
+        released = self.release_pending
+        self.release_pending = 0
         if self.output and self.window_ready(edge):
             query, k, tag = self.output.popleft()
             self.beat_edges.setdefault(query, []).append(edge)
             self.beats.append((edge, query, k))
             if k == WINDOW_ROWS - 1:
                 self.done_edge[query] = edge
-                released = 1
 
         # Merge the heads of the row buffers
         heads_present = all(buffer and buffer[0][2] <= edge - 1 for buffer in self.row_buffers)
@@ -246,6 +274,8 @@ class Engine:
             assert all(head[:2] == heads[0][:2] for head in heads), heads
             tag, k, _ = heads[0]
             self.output.append((self.tag_query[tag], k, tag))
+            if k == WINDOW_ROWS - 1:
+                self.release_pending = 1
 
         # Lanes
         for level, lane in enumerate(self.lanes):
@@ -303,21 +333,32 @@ class Engine:
         self.tags_in_use += int(issued) - released
         self.req.step(issued, entered)
 
-        # Ingress forwards to the query unit
-        forwarded = False
-        if self.ingress and self.fwd.available():
-            self.query_buffer.append(self.ingress.popleft())
+        # Ingress forwards the input register or the skid head
+        forwarded = None
+        if self.send_input:
+            forwarded = self.input_packet
+        elif self.send_skid:
+            forwarded = self.ingress.popleft()
+        if not self.send_input and self.input_packet is not None:
+            self.ingress.append(self.input_packet)
+            assert len(self.ingress) <= INGRESS_DEPTH
+        if forwarded is not None:
+            self.query_buffer.append(forwarded)
             assert len(self.query_buffer) <= FWD_QUERY_DEPTH
-            forwarded = True
-        self.fwd.step(forwarded, popped)
+        self.fwd.step(forwarded is not None, popped)
+        self.send_input = not self.ingress and self.fwd.count > 0 and self.query_ready
+        self.send_skid = bool(self.ingress) and self.fwd.count > 0
 
         # Query port
+        self.input_packet = None
         if (self.query_ready and self.next_packet < len(self.packets)
-                and self.offer_edges[self.next_packet] <= edge):
+                and self.offer_edges[self.next_packet] <= edge
+                and self.last_accept + 1 + self.gaps[self.next_packet] <= edge):
             self.accept_edge[self.next_packet] = edge
-            self.ingress.append(self.next_packet)
+            self.last_accept = edge
+            self.input_packet = self.next_packet
             self.next_packet += 1
-        self.query_ready = len(self.ingress) < INGRESS_DEPTH
+        self.query_ready = len(self.ingress) + int(self.query_ready) <= 1
         self.output_count = len(self.output)
 
     def run(self, limit=None):

@@ -18,6 +18,11 @@ module cwl_tb;
   localparam int RESET_EDGES = 4;
   localparam int EXTREME_PACKETS = 64;
   localparam int EXTREME_BEATS = EXTREME_PACKETS * WINDOW_ROWS;
+  localparam int TIMING_PACKETS = 160;
+  localparam int TIMING_EDGES = 4096;
+  localparam int TIMING_BEATS = TIMING_PACKETS * WINDOW_ROWS;
+  localparam int TIMING_ENTRY_BITS = DELAY_BITS + QUERY_BITS;
+  localparam int LONE_LATENCY = 26;
   localparam real INTERVAL_LIMIT = 11.0;
   localparam int LATENCY_LIMIT = 30;
 
@@ -133,12 +138,23 @@ module cwl_tb;
     int windows_done;
     int windows_cleared;
     int latency_max;
+    int latency_exact;
     int last_progress;
 
     // Reference windows from file
     bit compare_file;
     int file_beat;
     logic [WINDOW_BITS-1:0] file_window[EXTREME_BEATS];
+
+    // Reference edges from file
+    bit timing_on;
+    int timing_origin;
+    int timing_packet;
+    int timing_beat;
+    int timing_beats;
+    int timing_accept[TIMING_PACKETS];
+    int timing_beat_edge[TIMING_BEATS];
+    bit timing_ready[TIMING_EDGES];
 
     // Window port state
     bit held_valid;
@@ -180,6 +196,8 @@ module cwl_tb;
     int fill_auto_row;
     int fill_passes;
     int fills_done;
+    int fill_stream_start;
+    int last_fill_edge;
 
     // Random numbers
     function automatic int unsigned random_word();
@@ -482,6 +500,7 @@ module cwl_tb;
         file_beat++;
       end
       beats_checked++;
+      check_beat_edge();
 
       // Close the window at its last beat
       if (int'(expected[BEAT_ROW_LSB +: 4]) == WINDOW_ROWS - 1) begin
@@ -492,12 +511,48 @@ module cwl_tb;
         if (latency > latency_max) begin
           latency_max = latency;
         end
+        if (latency_exact > 0 && latency != latency_exact) begin
+          fail($sformatf("query %0d returns its last beat %0d edges after acceptance, the budget gives %0d", query, latency,
+                         latency_exact));
+        end
       end
+    endfunction
+
+    // Compare transfer edges with the file
+    function automatic void check_accept_edge();
+      if (!timing_on) begin
+        return;
+      end
+      if (timing_origin < 0) begin
+        timing_origin = cycle;
+      end
+      if (timing_packet >= TIMING_PACKETS) begin
+        fail($sformatf("packet %0d transfers beyond the %0d of the timing file", timing_packet, TIMING_PACKETS));
+      end else if (cycle - timing_origin != timing_accept[timing_packet]) begin
+        fail($sformatf("packet %0d transfers at edge %0d after the first, the model expects %0d",
+                       timing_packet, cycle - timing_origin, timing_accept[timing_packet]));
+      end
+      timing_packet++;
+    endfunction
+
+    function automatic void check_beat_edge();
+      if (!timing_on) begin
+        return;
+      end
+      if (timing_beat >= timing_beats) begin
+        fail($sformatf("beat %0d transfers beyond the %0d of the timing file", timing_beat, timing_beats));
+      end else if (cycle - timing_origin != timing_beat_edge[timing_beat]) begin
+        fail($sformatf("beat %0d (query %0d row %0d) transfers at edge %0d after the first acceptance, the model expects %0d",
+                       timing_beat, timing_beat / WINDOW_ROWS, timing_beat % WINDOW_ROWS, cycle - timing_origin,
+                       timing_beat_edge[timing_beat]));
+      end
+      timing_beat++;
     endfunction
 
     // Accept a packet
     function automatic void accept_packet(logic [QUERY_BITS-1:0] packet);
       logic [WINDOW_BITS-1:0] beats[WINDOW_ROWS];
+      check_accept_edge();
       if (packet[PACKET_KIND_BIT]) begin
         model_centre = int'(packet[CENTRE_LSB +: 4]);
         for (int level = 0; level < LEVELS; level++) begin
@@ -696,7 +751,9 @@ module cwl_tb;
 
     // Drive window_ready
     function automatic void drive_window_ready();
-      if (ready_bursts) begin
+      if (timing_on && timing_origin >= 0) begin
+        window_ready = cycle - timing_origin >= TIMING_EDGES || timing_ready[cycle - timing_origin];
+      end else if (ready_bursts) begin
         if (ready_burst_left == 0) begin
           ready_burst_level = !ready_burst_level;
           ready_burst_left = ready_burst_level ? random_range(1, 30) : random_range(1, 20);
@@ -824,6 +881,10 @@ module cwl_tb;
         if (first_fill_edge < 0) begin
           first_fill_edge = cycle;
         end
+        if (fill_stream_start < 0) begin
+          fill_stream_start = cycle;
+        end
+        last_fill_edge = cycle;
       end
 
       // Query port
@@ -920,9 +981,15 @@ module cwl_tb;
       windows_done = 0;
       windows_cleared = 0;
       latency_max = 0;
+      latency_exact = 0;
       last_progress = 0;
       compare_file = 1'b0;
       file_beat = 0;
+      timing_on = 1'b0;
+      timing_origin = -1;
+      timing_packet = 0;
+      timing_beat = 0;
+      timing_beats = 0;
       held_valid = 1'b0;
       held_data = '0;
       ready_pct = 100;
@@ -956,6 +1023,8 @@ module cwl_tb;
       fill_auto_row = 0;
       fill_passes = 0;
       fills_done = 0;
+      fill_stream_start = -1;
+      last_fill_edge = -1;
     endfunction
   endclass
 
@@ -969,6 +1038,12 @@ module cwl_tb;
   logic [QUERY_BITS-1:0] file_packet_check[EXTREME_PACKETS];
   logic [FILL_DATA_BITS-1:0] file_crop[CROP_ROWS];
   logic [FILL_DATA_BITS-1:0] file_crop_check[CROP_ROWS];
+  logic [TIMING_ENTRY_BITS-1:0] file_timing_packet[TIMING_PACKETS];
+  logic [TIMING_ENTRY_BITS-1:0] file_timing_packet_check[TIMING_PACKETS];
+  logic [31:0] file_timing_edge[TIMING_PACKETS + TIMING_BEATS];
+  logic [31:0] file_timing_edge_check[TIMING_PACKETS + TIMING_BEATS];
+  logic file_timing_ready[TIMING_EDGES];
+  logic file_timing_ready_check[TIMING_EDGES];
 
   // Clock
   initial begin
@@ -1120,11 +1195,13 @@ module cwl_tb;
     core.ready_pct = 100;
     slot = 0;
 
-    // Centred, default configuration
+    // Centred, default configuration, which meets the budget to the edge
+    core.latency_exact = LONE_LATENCY;
     for (int index = 0; index < 8; index++) begin
       single_query(core.make_query(slot, KIND_CENTRED));
       slot = (slot + 1) % 16;
     end
+    core.latency_exact = 0;
     $display("%s: centred windows done, worst latency %0d", core.test_name, core.latency_max);
 
     // Equal shifts keep the levels in separate banks for windows off centre
@@ -1317,6 +1394,108 @@ module cwl_tb;
     end
   endtask
 
+  task automatic run_timing();
+    int queries;
+    int missing;
+    int base;
+    // Read every file twice over different backgrounds to find lines that the file does not give
+    for (int index = 0; index < TIMING_PACKETS; index++) begin
+      file_timing_packet[index] = '0;
+      file_timing_packet_check[index] = '1;
+    end
+    for (int index = 0; index < TIMING_PACKETS + TIMING_BEATS; index++) begin
+      file_timing_edge[index] = '0;
+      file_timing_edge_check[index] = '1;
+    end
+    for (int index = 0; index < TIMING_EDGES; index++) begin
+      file_timing_ready[index] = 1'b0;
+      file_timing_ready_check[index] = 1'b1;
+    end
+    $readmemh("tests/cases/timing_packets.hex", file_timing_packet);
+    $readmemh("tests/cases/timing_packets.hex", file_timing_packet_check);
+    $readmemh("tests/cases/timing_edges.hex", file_timing_edge);
+    $readmemh("tests/cases/timing_edges.hex", file_timing_edge_check);
+    $readmemh("tests/cases/timing_ready.hex", file_timing_ready);
+    $readmemh("tests/cases/timing_ready.hex", file_timing_ready_check);
+    missing = 0;
+    queries = 0;
+    for (int index = 0; index < TIMING_PACKETS; index++) begin
+      if (file_timing_packet[index] !== file_timing_packet_check[index]) begin
+        missing++;
+      end else if (!file_timing_packet[index][PACKET_KIND_BIT]) begin
+        queries++;
+      end
+    end
+    if (missing != 0 || queries == 0) begin
+      core.fail($sformatf("tests/cases/timing_packets.hex is missing or lacks %0d of %0d packets", missing, TIMING_PACKETS));
+    end
+    missing = 0;
+    for (int index = 0; index < TIMING_PACKETS + WINDOW_ROWS * queries; index++) begin
+      if (file_timing_edge[index] !== file_timing_edge_check[index]) begin
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      core.fail($sformatf("tests/cases/timing_edges.hex is missing or lacks %0d of %0d edges", missing,
+                          TIMING_PACKETS + WINDOW_ROWS * queries));
+    end
+    missing = 0;
+    for (int index = 0; index < TIMING_EDGES; index++) begin
+      if (file_timing_ready[index] !== file_timing_ready_check[index]) begin
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      core.fail($sformatf("tests/cases/timing_ready.hex is missing or lacks %0d of %0d edges", missing, TIMING_EDGES));
+    end
+    if (core.error_count != 0) begin
+      core.finish_run();
+      return;
+    end
+    $display("%s: files read, %0d packets with %0d queries", core.test_name, TIMING_PACKETS, queries);
+    for (int index = 0; index < TIMING_PACKETS; index++) begin
+      core.timing_accept[index] = int'(file_timing_edge[index]);
+    end
+    for (int index = 0; index < WINDOW_ROWS * queries; index++) begin
+      core.timing_beat_edge[index] = int'(file_timing_edge[TIMING_PACKETS + index]);
+    end
+    for (int index = 0; index < TIMING_EDGES; index++) begin
+      core.timing_ready[index] = file_timing_ready[index];
+    end
+    core.timing_beats = WINDOW_ROWS * queries;
+
+    // Write the crops at one row a cycle into the idle engine, then forget them so that reset does not send them again
+    base = core.fills_done;
+    core.fill_stream_start = -1;
+    prefill(32'h0000_ffff);
+    if (core.last_fill_edge - core.fill_stream_start != core.fills_done - base - 1) begin
+      core.fail($sformatf("fill port took %0d rows in %0d edges without reads", core.fills_done - base,
+                          core.last_fill_edge - core.fill_stream_start + 1));
+    end
+    cycles(20);
+    core.fill_history.delete();
+
+    // Offer the first packet while the engine is in reset, so that it transfers at the first edge with room
+    core.ready_pct = 100;
+    core.reset_request = RESET_EDGES;
+    while (core.reset_count < 0) begin
+      @(step_done);
+    end
+    for (int index = 0; index < TIMING_PACKETS; index++) begin
+      core.push_query(file_timing_packet[index][QUERY_BITS-1:0], int'(file_timing_packet[index][QUERY_BITS +: DELAY_BITS]));
+    end
+    core.timing_on = 1'b1;
+    wait_reset();
+    wait_idle();
+    $display("%s: stream done %0d edges after the first acceptance, last window at edge %0d of the file", core.test_name,
+             core.cycle - core.timing_origin, core.timing_beat_edge[core.timing_beats - 1]);
+    drain();
+    if (core.timing_packet != TIMING_PACKETS || core.timing_beat != core.timing_beats) begin
+      core.fail($sformatf("%0d packets and %0d beats compared with the file, expected %0d and %0d", core.timing_packet,
+                          core.timing_beat, TIMING_PACKETS, core.timing_beats));
+    end
+  endtask
+
   task automatic run_reset_mid();
     prefill(32'h0000_ffff);
     core.query_mask = 32'h0000_ffff;
@@ -1500,6 +1679,7 @@ module cwl_tb;
       "backpressure": run_backpressure();
       "fill_read": run_fill_read();
       "extreme": run_extreme();
+      "timing": run_timing();
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
       "credits": run_credits();
