@@ -13,7 +13,7 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 The design is **not signed off**. The levels are synthesized at full size and
 placed; clock trees, routing, GDS and the full `signoff run` are the next
-work. What is open is listed below and in `signoff/pending` once sign-off runs.
+work. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
