@@ -53,27 +53,11 @@ picture-%:
 		PICTURE=$(CURDIR)/runs/$*_place.png \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
 
-# Gather partition from synthesis through global placement, with the checks
-# that CI holds it to
-ci-gather:
-	rm -rf $(CURDIR)/build/ci/cwl_gather
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
-		DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
-		WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
-		NUM_CORES=$(NUM_CORES) \
-		DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
-	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
-		DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
-		WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
-		NUM_CORES=$(NUM_CORES) \
-		DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-		do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+# Gather partition through placement, with the checks that CI holds its
+# globally placed database to in every mode
+ci-gather: place-cwl_gather
 	for mode in func scan flow; do \
-		$(MAKE) -C $(FLOW_HOME) --no-print-directory \
-			DESIGN_CONFIG=$(CURDIR)/flow/cwl_gather/config.mk \
-			WORK_HOME=$(CURDIR)/build/ci/cwl_gather \
-			NUM_CORES=$(NUM_CORES) \
-			DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_MODE=$$mode \
+		$(call orfs,cwl_gather) DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_MODE=$$mode \
 			RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode || exit 1; \
 	done
 

@@ -2,15 +2,27 @@
 
 LEVELS := cwl_lane cwl_gather cwl_top
 SIGNOFF_CORES ?= 4
-CI_GATHER_ODB = build/ci/cwl_gather/results/asap7/cwl_gather/base/3_3_place_gp.odb
-PLACED = $(BUILD)/$(1)/results/asap7/$(1)/base/3_place.odb
+PLACED = $(BUILD)/$(1)/results/asap7/$(1)/base/$(2).odb
 
-.PHONY: ci test lock model-selftest xcheck ci-flow ci-early
+.PHONY: ci test ci-functional ci-physical lock model-selftest xcheck ci-early
 
-ci: lock model-selftest floorplan-check $(addprefix bench-,$(LEVELS)) xcheck ci-flow ci-early
+# Run the functional and the physical checks side by side
+ci:
+	@mkdir -p build
+	@echo "ci: functional checks in the background, log in build/ci-functional.log"
+	$(MAKE) ci-functional > build/ci-functional.log 2>&1 & functional=$$!; \
+	$(MAKE) ci-physical; physical=$$?; \
+	wait $$functional; functional_status=$$?; \
+	echo "ci: functional checks"; cat build/ci-functional.log; \
+	echo "ci: physical exit $$physical, functional exit $$functional_status"; \
+	test $$physical = 0 && test $$functional_status = 0
 	@echo "ci: every step passed"
 
 test: ci
+
+ci-functional: lock model-selftest floorplan-check $(addprefix bench-,$(LEVELS)) xcheck
+
+ci-physical: ci-gather top ci-early
 
 lock:
 	signoff lock
@@ -25,12 +37,8 @@ xcheck:
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-$*
 
-# Take the gather partition to global placement with its checks, then every
-# level through placement with the floorplan check
-ci-flow: ci-gather top
-
 # Hold each level's constraints and taps to the limits before routing
-ci-early: ci-flow
-	signoff run signoff/cwl_gather.toml --early $(CI_GATHER_ODB) -j $(SIGNOFF_CORES)
-	signoff run signoff/cwl_lane.toml --early $(call PLACED,cwl_lane) -j $(SIGNOFF_CORES)
-	signoff run signoff/cwl_top.toml --early $(call PLACED,cwl_top) -j $(SIGNOFF_CORES)
+ci-early: ci-gather top
+	signoff run signoff/cwl_gather.toml --early $(call PLACED,cwl_gather,3_3_place_gp) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_gather
+	signoff run signoff/cwl_lane.toml --early $(call PLACED,cwl_lane,3_place) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_lane
+	signoff run signoff/cwl_top.toml --early $(call PLACED,cwl_top,3_place) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_top
