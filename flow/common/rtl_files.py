@@ -8,16 +8,18 @@ from pathlib import Path
 def main():
     rtl = Path(sys.argv[1])
     top = sys.argv[2]
+    partitions = set(sys.argv[3:])
     modules = {path.stem: path for path in rtl.glob("*.sv")}
     text = {name: path.read_text() for name, path in modules.items()}
 
-    # Follow every module name that a kept file mentions, one module per file
+    # Follow every module name that a kept file mentions, and stop at the
+    # hardened partitions named after the top
     kept = [top]
     pending = [top]
     while pending:
         source = text[pending.pop()]
         for name in sorted(modules):
-            if name not in kept and re.search(rf"\b{name}\b", source):
+            if name not in kept and name not in partitions and re.search(rf"\b{name}\b", source):
                 kept.append(name)
                 pending.append(name)
 

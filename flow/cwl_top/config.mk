@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 export CWL_TOP_FLOW = $(CWL_FLOW)/cwl_top
 
 # Own RTL only, since the partitions come as abstracts
-export VERILOG_FILES = $(shell python3 $(CWL_TOP_FLOW)/top_rtl_files.py $(RTL_DIR) cwl_top cwl_gather cwl_lane)
+export VERILOG_FILES = $(shell python3 $(CWL_FLOW)/common/rtl_files.py $(RTL_DIR) cwl_top cwl_gather cwl_lane)
 
 # Partition abstracts, one view a corner. CWL_ABSTRACTS may point elsewhere
 # for views of the planned sizes.

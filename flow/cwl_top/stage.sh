@@ -14,7 +14,7 @@ top=flow/cwl_top
 views=${CWL_TOP_VIEWS:?the partitions\' views are not named}
 case $stage in
   synth)
-    inputs="$(python3 $top/top_rtl_files.py "${RTL_DIR:-rtl}" cwl_top cwl_gather cwl_lane) constraints/cwl_top.sdc $top/config.mk $top/top_rtl_files.py flow/common/settings.mk $views"
+    inputs="$(python3 flow/common/rtl_files.py "${RTL_DIR:-rtl}" cwl_top cwl_gather cwl_lane) constraints/cwl_top.sdc $top/config.mk flow/common/rtl_files.py flow/common/settings.mk $views"
     previous="" ;;
   floorplan)
     inputs="$top/geometry.tcl $top/floorplan.tcl $top/macro_place.tcl $top/pins.tcl $top/pdn.tcl flow/common/stage_setup.tcl flow/common/scan.tcl flow/common/scan_replace.tcl"
