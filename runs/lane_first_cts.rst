@@ -1,7 +1,7 @@
 First clock tree of the lane
 ============================
 
-``make cts-cwl_lane`` at 2 threads on commit 3c6f2b2 (lane placed at WNS
+``make cts-cwl_lane`` at 2 threads on commit 0c0eea8 (lane placed at WNS
 -26.0 ps), the first run of the project's clock-tree hooks. This is a
 trial ahead of routing; nothing in it is signed off.
 
