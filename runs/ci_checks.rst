@@ -1,8 +1,7 @@
 CI checks of the placed gather partition
 ========================================
 
-``make ci-gather`` takes the gather partition from synthesis to global
-placement in a build folder of its own and runs ``flow/common/ci_check.tcl``
+``make ci-gather`` takes the gather partition through placement and runs ``flow/common/ci_check.tcl``
 in the modes ``flow``, ``func`` and ``scan``. It fails on a constraint that
 matches nothing, on anything that ``check_setup`` reports (unconstrained
 endpoints, missing clocks or delays, loops), on a macro that is not fixed,
@@ -21,5 +20,6 @@ pattern is misspelt (``fill_adr[*]`` for ``fill_addr[*]``):
 
 The bad copy stops the run at the first command that reads the empty match,
 so it fails as it must, but with OpenROAD's error rather than the check's own
-"constraint matches nothing" line. The full ``make ci-gather`` took 6 min 23 s
-at 8 threads.
+"constraint matches nothing" line. The first version of ``make ci-gather``, which
+synthesized and placed the gather a second time in a folder of its own, took
+6 min 23 s at 8 threads; it now checks the flow's own placed database.
