@@ -243,7 +243,11 @@ stacked ``fakeram_256x128`` are 168 um tall, which sets the die height at
 about 180 um, and the width at about 360 um. Utilization is instance area
 (standard cells, taps and macros) over core area, as OpenROAD's floorplan
 defines it. The gather starts at 50%, about 160 um wide, and each lane at 54%,
-about 74 um by 82 um.
+about 74 um by 82 um, from the estimates. The first synthesis replaces these
+figures. The instance area after the floorplan step is 14,539 um2 in the
+gather (8 SRAMs of 1,404 um2 each) and 2,093 um2 in the lane, which gives
+outlines of 168.9 um by 176.6 um and 61.5 um by 67.8 um. The top's outline
+follows from the gather's height, 180.9 um, and is 361.8 um wide.
 
 .. list-table::
    :header-rows: 1

@@ -17,3 +17,5 @@ top_place_repeat,cwl_top,place,0.0,0.0,20.6,0,,49415.3,76.9,8.7,15846,c750792-di
 lane_place_outline_54,cwl_lane,place,-26.0,-278.6,-7.4,,,2218.1,57.0,24.8,12519,c669bc0
 gather_place_scheduler_positions,cwl_gather,place,0.0,0.0,-10.6,,,15126.0,54.6,12.6,27479,c669bc0
 top_place_lane_outline_54,cwl_top,place,0.0,0.0,20.6,,,47781.1,74.3,8.6,15900,4b8b945
+gather_place_outline_50,cwl_gather,place,0.0,0.0,-8.7,,,15102.4,51.9,12.7,27233,f87113d-dirty
+top_place_gather_outline_50,cwl_top,place,0.0,0.0,12.5,,,49166.6,76.5,8.7,15780,f87113d-dirty

@@ -22,12 +22,12 @@ work. What is open is listed below and in `signoff/pending`.
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload` on RTL (`signoff run --only bench`), commit c669bc0 |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; see DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` on RTL |
-| Clock, SS 0.63 V 100 C, placed | 888 ps, WNS within 5% (-45 ps) | lane -26.0 ps, gather 0 (+20.0), top 0 (+82.9) | `runs/runs.csv` (runs `lane_place_outline_54`, `gather_place_scheduler_positions`, `top_place_lane_outline_54`), placed before the clock tree |
-| Hold at FF | met after repair | not yet run (needs clock trees) | |
-| Starting utilization | gather 50%, lane 54% | gather 50%, lane 54% at floorplan; placed 54.6% and 57.0% | `flow/*/floorplan.mk`, `runs/runs.csv` |
+| Clock, SS 0.63 V 100 C, placed | 888 ps, WNS within 5% (-45 ps) | lane -26.0 ps, gather 0 (+6.0), top 0 (+66.2) | `runs/runs.csv` (runs `lane_place_outline_54`, `gather_place_outline_50`, `top_place_gather_outline_50`), placed before the clock tree |
+| Hold at FF | met after repair | not yet run (needs clock trees and routing) | |
+| Starting utilization | gather 50%, lane 54% | gather 50%, lane 54% at floorplan; placed 51.9% and 57.0% | `flow/*/floorplan.mk`, `runs/runs.csv` |
 | Channels between partitions | at most 12 um | 11.99 um and 11.84 um | `scripts/check_floorplan.py` on the placed top |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells per level | lane 24.8%, gather 12.6%, top 8.7% | placement reports |
+| SLVT share | at most 32% of cells per level | lane 24.8%, gather 12.7%, top 8.7% | placement reports |
 | Static IR drop | under 3% per rail (top 1.8%, partitions 1.2%) | not yet run | |
 | Cells | about 113,000 (estimate) | 83,592 logic cells; planned size corrected | `doc/plan.rst`, `runs/first_synthesis.rst` |
 | Scan | eight chains per level, full scan | chains stitched at every level; shift simulation not yet written | `flow/common/scan.tcl` |
