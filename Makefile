@@ -37,9 +37,21 @@ place-%: floorplan-%
 cts-%: place-%
 	$(call stage,$*,cts) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
-# Write the abstract from the placed database, one corner a session
-abstract-%: place-%
-	$(call stage,$*,abstract) flow/common/abstract.sh "$(call orfs,$*) DONT_USE_CELLS=\"$(FLOW_DONT_USE)\"" $(BUILD)/$*/abstract $(CORNERS)
+route-%: cts-%
+	$(call stage,$*,route) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+
+# Fill, final report with extracted parasitics, and GDS
+final-%: route-%
+	$(call stage,$*,final) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
+
+# Write the abstract, one corner a session, from the routed level with its
+# extracted parasitics. CI takes it from the placed level instead
+# (ABSTRACT_FROM=place), with estimated parasitics and ideal clocks.
+export ABSTRACT_FROM ?= final
+abstract_source_final = 6_final
+abstract_source_place = 3_place
+abstract-%: $(ABSTRACT_FROM)-%
+	$(call stage,$*,abstract) flow/common/abstract.sh "$(call orfs,$*) DONT_USE_CELLS=\"$(FLOW_DONT_USE)\" ABSTRACT_SOURCE=$(abstract_source_$(ABSTRACT_FROM))" $(BUILD)/$*/abstract $(CORNERS)
 
 # Report timing, area and Vt share of a placed level
 report-%:
@@ -63,3 +75,4 @@ ci-gather: place-cwl_gather
 
 include flow/cwl_top/top.mk
 include tests.mk
+include signoff.mk

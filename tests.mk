@@ -11,7 +11,7 @@ ci:
 	@mkdir -p build
 	@echo "ci: functional checks in the background, log in build/ci-functional.log"
 	$(MAKE) ci-functional > build/ci-functional.log 2>&1 & functional=$$!; \
-	$(MAKE) ci-physical; physical=$$?; \
+	$(MAKE) ci-physical ABSTRACT_FROM=place; physical=$$?; \
 	wait $$functional; functional_status=$$?; \
 	echo "ci: functional checks"; cat build/ci-functional.log; \
 	echo "ci: physical exit $$physical, functional exit $$functional_status"; \
@@ -33,9 +33,9 @@ model-selftest:
 xcheck:
 	bash tests/xcheck/run_xcheck.sh build/xcheck
 
-# Run the bench, the design rules and the mutants of one level
+# Run the bench, the design rules, the mutants and coverage of one level
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-$*
 
 # Hold each level's constraints and taps to the limits before routing
 ci-early: ci-gather top

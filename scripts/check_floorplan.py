@@ -26,6 +26,7 @@ SCAN_CHAINS = 8
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"first_stage")
 MAX_LAYER = {"cwl_top": "M7", "cwl_gather": "M6", "cwl_lane": "M6"}
 TOP_SUPPLY_LAYER = "M9"
+SLVT_MAX = 32.0
 
 # A partition's core is sized at the target from the synthesized netlist.
 # More than 2 points below it, the core is over 4% larger than planned and the
@@ -486,13 +487,34 @@ def check_layers(report, data, level):
     report.check(f"{level} supply layers", highest <= layer_number(supply_limit), f"grid up to M{highest}")
 
 
+def is_fill(master_name, master):
+    return master["type"] == "CORE_SPACER" or master_name.startswith(("FILLER", "DECAP"))
+
+
 def utilization(data):
     area = 0.0
     for inst in data["insts"]:
         master = data["masters"][inst["master"]]
+        if is_fill(inst["master"], master):
+            continue
         area += master["width"] * master["height"]
     core = data["core"]
     return 100 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+# Count standard cells other than fill and taps by threshold voltage
+def check_slvt(report, data, level):
+    cells = 0
+    slvt = 0
+    for inst in data["insts"]:
+        master = data["masters"][inst["master"]]
+        if master["block"] or is_fill(inst["master"], master) or master["type"] == "CORE_WELLTAP":
+            continue
+        cells += 1
+        slvt += inst["master"].endswith("_SL")
+    share = 100 * slvt / cells if cells else 100.0
+    report.check(f"{level} SLVT share", cells > 0 and share <= SLVT_MAX,
+                 f"{share:.1f}% of {cells} cells (at most {SLVT_MAX:.0f}%)")
 
 
 def check_level(report, level, source, lefs):
@@ -512,6 +534,7 @@ def check_level(report, level, source, lefs):
         check_macros(report, data, level)
     check_scan(report, data, level)
     check_layers(report, data, level)
+    check_slvt(report, data, level)
 
 
 def placed_database(level):

@@ -13,7 +13,13 @@ if {[string index $source 0] >= 4} {
 }
 read_sdc $::env(CWL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a routed level, else estimate them
+if {$source eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the views; the top adds its own source latency
 set corner $::env(CORNERS)
@@ -21,5 +27,10 @@ set name $::env(DESIGN_NAME)
 set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay max -group_path_count 1 -format end
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(ABSTRACT_DIR)/${name}_$corner.lib
+# Record the mean clock arrival at the registers, which the top's tree
+# allows for at the partition's clock pin
+set latency [open $::env(ABSTRACT_DIR)/${name}_$corner.latency w]
+puts $latency [mean_clock_arrival clk]
+close $latency
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
 puts "Wrote $::env(ABSTRACT_DIR)/${name}_$corner.lib and $name.lef from $source"

@@ -48,5 +48,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 0
 
+include $(CWL_FLOW)/common/backend.mk
+
 # Parasitics and derates in every stage
 export LAYER_PARASITICS_FILE = $(CWL_FLOW)/common/stage_setup.tcl

@@ -21,8 +21,14 @@ case $stage in
     inputs="flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl"
     previous=floorplan ;;
   cts)
-    inputs="flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl"
+    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_post.tcl flow/common/clock_tree_repair.tcl"
     previous=place ;;
+  route)
+    inputs="flow/common/backend.mk"
+    previous=cts ;;
+  final)
+    inputs="flow/common/backend.mk"
+    previous=route ;;
   abstract)
     inputs="flow/common/abstract.tcl"
     previous=${ABSTRACT_FROM:-place} ;;

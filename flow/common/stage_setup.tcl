@@ -11,3 +11,7 @@ foreach line [split [read $sdc_file] "\n"] {
   }
 }
 close $sdc_file
+
+# Clock wires are routed on M5 and above, not at the platform's average of
+# 51 ohm/um
+set_wire_rc -clock -layer M5

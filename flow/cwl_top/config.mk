@@ -35,3 +35,12 @@ export PDN_TCL = $(CWL_TOP_FLOW)/pdn.tcl
 
 # Placement of the top's own cells in the strips and channels
 export PLACE_DENSITY = 0.60
+
+# Clock tree: partition branches of the top's own, balanced against the
+# partitions' insertion delays
+export CWL_GATHER_VIEWS CWL_LANE_VIEWS
+export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
+
+# Final report: M8 and M9 carry the supply straps, and the platform gives
+# them no resistance
+export PRE_FINAL_REPORT_TCL = $(CWL_TOP_FLOW)/final_report_pre.tcl

@@ -22,6 +22,15 @@ case $stage in
   place)
     inputs="$top/scan_stitch.tcl"
     previous=floorplan ;;
+  cts)
+    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_tree_repair.tcl $top/clock_tree_post.tcl"
+    previous=place ;;
+  route)
+    inputs="flow/common/backend.mk"
+    previous=cts ;;
+  final)
+    inputs="flow/common/backend.mk $top/final_report_pre.tcl"
+    previous=route ;;
   *)
     echo "Unknown stage $stage" >&2
     exit 1 ;;

@@ -10,7 +10,7 @@ top_orfs = $(call orfs,cwl_top) CWL_ABSTRACTS=$(CWL_TOP_ABSTRACTS)
 top_stage = bash flow/cwl_top/stage.sh $(1)
 top_results = $(BUILD)/cwl_top/results/asap7/cwl_top/base
 
-.PHONY: top synth-cwl_top floorplan-cwl_top place-cwl_top report-cwl_top check-cwl_top picture-cwl_top floorplan-check
+.PHONY: top synth-cwl_top floorplan-cwl_top place-cwl_top cts-cwl_top route-cwl_top final-cwl_top report-cwl_top check-cwl_top picture-cwl_top floorplan-check
 top: report-cwl_top picture-cwl_top check-cwl_top
 
 synth-cwl_top: $(CWL_TOP_NEEDS)
@@ -21,6 +21,15 @@ floorplan-cwl_top: synth-cwl_top
 
 place-cwl_top: floorplan-cwl_top
 	$(call top_stage,place) $(top_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+
+cts-cwl_top: place-cwl_top
+	$(call top_stage,cts) $(top_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+
+route-cwl_top: cts-cwl_top
+	$(call top_stage,route) $(top_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
+
+final-cwl_top: route-cwl_top
+	$(call top_stage,final) $(top_orfs) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 # Report the placed top in the flow's mode and in func and scan
 report-cwl_top: place-cwl_top
@@ -48,7 +57,7 @@ floorplan-check:
 	! python3 scripts/check_floorplan.py --top tests/cases/floorplan_bad.def \
 		--lef tests/cases/floorplan_partitions.lef > $(BUILD)/floorplan_bad.txt
 	for check in "outline" "u_lane2 place" "channel u_gather to u_lane0" "top pin sides" \
-		"cwl_top scan chain 0" "cwl_top scan enable"; do \
+		"cwl_top scan chain 0" "cwl_top scan enable" "cwl_top SLVT share"; do \
 		grep -q "^FAIL $$check:" $(BUILD)/floorplan_bad.txt || { echo "not caught: $$check"; exit 1; }; \
 	done
 	@echo "floorplan check: the bad floorplan fails on each of its faults"

@@ -5,12 +5,15 @@ DESIGN cwl_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 540000 180900 ) ;
 
-COMPONENTS 5 ;
+COMPONENTS 8 ;
     - u_gather cwl_gather + FIXED ( 5022 2160 ) N ;
     - u_lane0 cwl_lane + FIXED ( 185942 96424 ) FS ;
     - u_lane1 cwl_lane + FIXED ( 185942 3512 ) N ;
     - u_lane2 cwl_lane + FIXED ( 271922 96424 ) W ;
     - u_lane3 cwl_lane + FIXED ( 271922 3512 ) N ;
+    - u_spare0 INVx1_ASAP7_75t_SL + PLACED ( 180000 170000 ) N ;
+    - u_spare1 INVx1_ASAP7_75t_SL + PLACED ( 180000 170270 ) FS ;
+    - u_spare2 INVx1_ASAP7_75t_R + PLACED ( 180000 170540 ) N ;
 END COMPONENTS
 
 PINS 22 ;
