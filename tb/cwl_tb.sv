@@ -52,7 +52,9 @@ module cwl_tb;
   localparam int KINDS = 5;
 
   // Design ports
-  logic clk;
+  // Start the clock low, so that a run with random initial values sees no
+  // falling edge at time zero
+  logic clk = 1'b0;
   logic rst_n;
   logic scan_en;
   logic [SCAN_CHAINS-1:0] scan_in;
@@ -1645,6 +1647,9 @@ module cwl_tb;
 
   // Main sequence
   initial begin
+    // Hold the design's assertions off until the first reset ends, since
+    // gate-level runs start every register from a random state.
+    $assertoff(0, dut);
     core.init_bench();
     rst_n = 1'b0;
     query_valid = 1'b0;
@@ -1670,6 +1675,7 @@ module cwl_tb;
     end
     $display("%s: seed %0d", core.test_name, core.seed);
     wait_reset();
+    $asserton(0, dut);
     $display("%s: out of reset at edge %0d", core.test_name, core.cycle);
     case (core.test_name)
       "workload": run_workload();

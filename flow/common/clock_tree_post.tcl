@@ -1,8 +1,7 @@
 # Clock tree completion and timing repair
 
-# Hang each macro clock pin on the nearest leaf net of the register tree
-proc cwl_nearest_leaf {pin} {
-  lassign [$pin getAvgXY] found x y
+# Find the leaf buffer of the register tree nearest a point
+proc cwl_nearest_leaf {x y} {
   set best "NULL"
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -13,9 +12,8 @@ proc cwl_nearest_leaf {pin} {
       if {![$output isOutputSignal]} {
         continue
       }
-      set net [$output getNet]
       set leaf 0
-      foreach load [$net getITerms] {
+      foreach load [[$output getNet] getITerms] {
         if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
           set leaf 1
           break
@@ -27,7 +25,7 @@ proc cwl_nearest_leaf {pin} {
       set location [$inst getLocation]
       set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
       if {$best eq "NULL" || $distance < $best_distance} {
-        set best $net
+        set best $inst
         set best_distance $distance
       }
     }
@@ -35,10 +33,30 @@ proc cwl_nearest_leaf {pin} {
   return $best
 }
 
+# Clock each macro from a buffer of its own beside its clock pins, a sibling
+# of the nearest leaf buffer. Hung on a leaf net itself, a macro's pins and
+# the wire to them slowed that leaf's registers and broke the clock slew
+# limit.
+set block [ord::get_db_block]
+set macro_pins {}
 foreach pin $::cwl_macro_clock_pins {
-  set leaf [cwl_nearest_leaf $pin]
-  $pin connect $leaf
-  puts "Clocked [[$pin getInst] getName] from [$leaf getName]"
+  dict lappend macro_pins [[$pin getInst] getName] $pin
+}
+dict for {name pins} $macro_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set leaf [cwl_nearest_leaf $x $y]
+  set parent [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  puts "Clocked $name from [$parent getName] beside [$leaf getName]"
 }
 
 source $::env(CWL_FLOW)/common/clock_tree_repair.tcl

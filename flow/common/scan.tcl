@@ -51,6 +51,7 @@ proc cwl_scan_replace {} {
 # first stage would carry a metastable value onto scan_out.
 set ::cwl_scan_chains 8
 set ::cwl_scan_no_end {*u_sync*first_stage*}
+set ::cwl_scan_out_buffer BUFx2_ASAP7_75t_R
 
 # Remove a constant driver and the buffers behind it once nothing reads them
 proc cwl_remove_dead_driver {net} {
@@ -123,11 +124,20 @@ proc cwl_scan_stitch {} {
       $scan_input connect $previous
       set previous [[$flop findITerm QN] getNet]
     }
+    # Drive scan_out through a buffer beside the last flop, so that the port
+    # does not load the functional net
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
     cwl_remove_dead_driver $old
-    $port connect $previous
+    set output [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cwl_scan_out_buffer] "scan_out_buffer_$chain"]
+    lassign [cwl_centre [lindex $members end]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $port connect $output
     puts "Chain $chain: [llength $members] flops"
   }
 }
