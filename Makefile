@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+PICTURE_RESOLUTION ?= 0.16
 BUILD ?= $(CURDIR)/build/flow
 export CWL_BUILD = $(BUILD)
 PARTITIONS := cwl_lane cwl_gather
@@ -63,6 +64,13 @@ picture-%:
 	QT_QPA_PLATFORM=offscreen $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE=$(CURDIR)/runs/$*_place.png \
+		OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
+
+# Picture of a routed level for runs/
+route-picture-%:
+	QT_QPA_PLATFORM=offscreen $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_route \
+		PICTURE=$(CURDIR)/runs/$*_route.png PICTURE_STAGE=6_final PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		OPENROAD_CMD="openroad -gui -exit -no_init -threads $(NUM_CORES)"
 
 # Gather partition through placement, with the checks that CI holds its

@@ -10,5 +10,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # less inside a partition than the partition alone.
 export HOLD_SLACK_MARGIN = 20
 
+# Leave setup, slew and capacitance margins for extraction. The first routed
+# gather missed setup by 28 ps and the 320 ps slew limit on 27 pins that the
+# flow's estimates had passed.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing
 export DETAILED_ROUTE_END_ITERATION = 64

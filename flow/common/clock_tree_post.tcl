@@ -1,6 +1,30 @@
 # Clock tree completion and timing repair
 
-# Find the leaf buffer of the register tree nearest a point
+# Follow a buffer's input up through buffers to the clock port. A leaf of a
+# gated tree is not on it, and a memory clocked there would be gated too.
+proc cwl_on_root_tree {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
+# Find the leaf buffer of the ungated register tree nearest a point
 proc cwl_nearest_leaf {x y} {
   set best "NULL"
   set best_distance 0
@@ -19,7 +43,7 @@ proc cwl_nearest_leaf {x y} {
           break
         }
       }
-      if {!$leaf} {
+      if {!$leaf || ![cwl_on_root_tree $inst]} {
         continue
       }
       set location [$inst getLocation]
@@ -45,6 +69,9 @@ foreach pin $::cwl_macro_clock_pins {
 dict for {name pins} $macro_pins {
   lassign [[lindex $pins 0] getAvgXY] found x y
   set leaf [cwl_nearest_leaf $x $y]
+  if {$leaf eq "NULL"} {
+    error "no leaf of the ungated register tree for $name"
+  }
   set parent [[$leaf findITerm A] getNet]
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK

@@ -51,7 +51,7 @@ proc cwl_scan_replace {} {
 # first stage would carry a metastable value onto scan_out.
 set ::cwl_scan_chains 8
 set ::cwl_scan_no_end {*u_sync*first_stage*}
-set ::cwl_scan_out_buffer BUFx2_ASAP7_75t_R
+set ::cwl_scan_buffer BUFx2_ASAP7_75t_R
 
 # Remove a constant driver and the buffers behind it once nothing reads them
 proc cwl_remove_dead_driver {net} {
@@ -114,8 +114,19 @@ proc cwl_scan_stitch {} {
       }
     }
 
-    # Link scan_in, the flops and scan_out
+    # Link scan_in, the flops and scan_out. A chain that starts at a port
+    # takes it through a buffer beside the first flop.
     set previous [cwl_port_net "scan_in\[$chain\]"]
+    if {[llength [$previous getBTerms]] > 0} {
+      set input [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cwl_scan_buffer] "scan_in_buffer_$chain"]
+      lassign [cwl_centre [lindex $members 0]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $input
+      set previous $input
+    }
     foreach flop $members {
       set scan_input [$flop findITerm SI]
       if {[$scan_input getNet] ne "NULL"} {
@@ -131,7 +142,7 @@ proc cwl_scan_stitch {} {
     $port disconnect
     cwl_remove_dead_driver $old
     set output [odb::dbNet_create $block "scan_out_buffered_$chain"]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cwl_scan_out_buffer] "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::cwl_scan_buffer] "scan_out_buffer_$chain"]
     lassign [cwl_centre [lindex $members end]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -20,7 +20,10 @@ if {[llength $names] != 8} {
 set master [[$block findInst [lindex $names 0]] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
-set bottom [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu - $height}]
+# Keep a gap between the two SRAMs of a bank, since a wire to a pin on the
+# upper one's bottom edge broke M4 spacing to the lower one's obstruction
+set stack_gap 1.08
+set bottom [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu - $height - $stack_gap / 2.0}]
 
 # Place each bank's pair, in name order, one column after another
 set left [expr {[$core xMin] / double($dbu)}]
@@ -29,7 +32,7 @@ foreach column {0 1 2 3} {
   set y $bottom
   foreach name [lrange $names [expr {2 * $column}] [expr {2 * $column + 1}]] {
     place_macro -macro_name $name -location [list $left $y] -orientation [lindex $orientations $column]
-    set y [expr {[[[$block findInst $name] getBBox] yMax] / double($dbu)}]
+    set y [expr {[[[$block findInst $name] getBBox] yMax] / double($dbu) + $stack_gap}]
   }
   set left [expr {[[[$block findInst $name] getBBox] xMax] / double($dbu)}]
 }

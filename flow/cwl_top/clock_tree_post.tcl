@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 set branch_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Measure the top's own registers on the built tree
 set ::clock_tree_built 1
@@ -27,6 +27,7 @@ proc cwl_partition_latency {master} {
 
 proc cwl_pin_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise]
   return [sta::time_sta_ui [dict get $arrivals clk WC]]
@@ -61,7 +62,7 @@ foreach pin $::cwl_macro_clock_pins {
   estimate_parasitics -placement
   set arrival [cwl_pin_arrival $pin]
   set count 0
-  while {$arrival < $target - 8 && $count < 12} {
+  while {$arrival < $target - 8 && $count < 24} {
     set delay_net [odb::dbNet_create $block clk_${partition}_delay$count]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $delay_net

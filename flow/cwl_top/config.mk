@@ -44,3 +44,8 @@ export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance
 export PRE_FINAL_REPORT_TCL = $(CWL_TOP_FLOW)/final_report_pre.tcl
+
+# Partition layouts, merged into the top's GDS
+export ADDITIONAL_GDS = $(CWL_ABSTRACTS)/cwl_gather/results/asap7/cwl_gather/base/6_final.gds \
+  $(CWL_ABSTRACTS)/cwl_lane/results/asap7/cwl_lane/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
