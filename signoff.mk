@@ -28,6 +28,17 @@ level-checks:
 		--gather $(call FINAL,cwl_gather,odb) \
 		--lane $(call FINAL,cwl_lane,odb)
 
+# Shift a pattern through every chain of the final netlists, and check that
+# broken copies fail
+scan-shift:
+	bash tests/scan/run_scan.sh build/scan
+
+# Flat timing of the final netlists with extracted parasitics, setup at SS
+# and hold at FF in both modes, and the flat timing script on bad inputs
+flat-timing:
+	python3 scripts/flat_timing.py --bad-input
+	python3 scripts/flat_timing.py
+
 # Hand-off views of each level: LEF and one Liberty a corner for the
 # partitions, and the netlist, SPEF, SDC and GDS of every level
 handoff: final-cwl_top

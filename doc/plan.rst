@@ -288,6 +288,37 @@ partitions, and carries power on M7 straps down to the partitions' M6 pins and
 on M8 and M9. The static drop limit of 3% per rail is shared as 1.8% for the
 top and 1.2% inside each partition, because the drops of the levels add.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c669bc0, the last commit that changed ``rtl/``.
+Its outline, from the starting utilizations of 50% in the gather and 54% in
+the lane, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Die area (um2)
+   * - ``cwl_top``
+     - 361.80
+     - 180.90
+     - 65,449.6
+   * - ``cwl_gather``
+     - 168.858
+     - 176.58
+     - 29,816.9
+   * - ``cwl_lane``
+     - 61.506
+     - 67.77
+     - 4,168.3
+
+After the freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, written in its commit and in the run record that
+found it.
+
 First synthesis and window depth
 --------------------------------
 
