@@ -21,9 +21,14 @@ signoff: final-cwl_lane final-cwl_gather final-cwl_top handoff
 	echo "signoff: exit $$status"; \
 	exit $$status
 
-# Hold the routed levels to the floorplan, scan and Vt targets
+# Hold the placed levels to the floorplan targets, and the routed levels to
+# the floorplan, scan and Vt targets
 level-checks:
 	python3 scripts/check_floorplan.py \
+		--top $(BUILD)/cwl_top/results/asap7/cwl_top/base/3_place.odb \
+		--gather $(BUILD)/cwl_gather/results/asap7/cwl_gather/base/3_place.odb \
+		--lane $(BUILD)/cwl_lane/results/asap7/cwl_lane/base/3_place.odb
+	python3 scripts/check_floorplan.py --routed \
 		--top $(call FINAL,cwl_top,odb) \
 		--gather $(call FINAL,cwl_gather,odb) \
 		--lane $(call FINAL,cwl_lane,odb)

@@ -517,7 +517,7 @@ def check_slvt(report, data, level):
                  f"{share:.1f}% of {cells} cells (at most {SLVT_MAX:.0f}%)")
 
 
-def check_level(report, level, source, lefs):
+def check_level(report, level, source, lefs, routed=False):
     print(f"Reading {level} from {source}")
     data = load(source, lefs)
     if level == "cwl_top":
@@ -526,6 +526,9 @@ def check_level(report, level, source, lefs):
         check_top_pins(report, data)
         check_partition_masters(report, data)
         print(f"INFO cwl_top utilization: {utilization(data):.1f}%")
+    elif routed:
+        print(f"INFO {level} utilization: {utilization(data):.1f}% routed, held to its target only when placed")
+        check_macros(report, data, level)
     else:
         target = TARGET_UTILIZATION[level]
         value = utilization(data)
@@ -548,6 +551,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold placed levels to the floorplan and scan plan")
     for level in LEVELS:
         parser.add_argument(f"--{level.removeprefix('cwl_')}", metavar="ODB_OR_DEF", help=f"placed {level}")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed levels: report the utilization, which is a starting target, without judging it")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF for a DEF input, after the platform's")
     arguments = parser.parse_args()
     sources = {level: getattr(arguments, level.removeprefix("cwl_")) for level in LEVELS}
@@ -564,7 +569,7 @@ def main():
         elif not Path(source).exists():
             report.check(level, False, f"{source} does not exist")
         else:
-            check_level(report, level, str(source), lefs)
+            check_level(report, level, str(source), lefs, arguments.routed)
     print(f"{report.failures} failures" if report.failures else "all checks passed")
     return 1 if report.failures else 0
 

@@ -8,6 +8,7 @@ set ::cwl_core_margin 1.08
 set ::cwl_min_east_strip 15.0
 set ::cwl_site_width 0.054
 set ::cwl_row_height 0.27
+set ::cwl_partition_step 0.432
 
 proc cwl_snap {value step} {
   return [format %.3f [expr {round(ceil($value / $step - 1e-6)) * $step}]]
@@ -53,9 +54,13 @@ proc cwl_geometry {} {
   set lanes_height [expr {2 * $lane_height + $channel}]
   set stack_height [expr {max($gather_height, $lanes_height)}]
   set die_height [cwl_snap [expr {$stack_height + 2 * $::cwl_margin_y}] $row]
-  set gather_x [cwl_snap $::cwl_west_strip $site]
-  set near_x [cwl_snap_down [expr {$gather_x + $gather_width + $channel}] $site]
-  set far_x [cwl_snap_down [expr {$near_x + $lane_width + $channel}] $site]
+  # Keep each partition's x on both the site grid and the M5 track grid, so
+  # that its M5 pins (clk) fall on the top's tracks and the router can reach
+  # them
+  set column_step $::cwl_partition_step
+  set gather_x [cwl_snap $::cwl_west_strip $column_step]
+  set near_x [cwl_snap_down [expr {$gather_x + $gather_width + $channel}] $column_step]
+  set far_x [cwl_snap_down [expr {$near_x + $lane_width + $channel}] $column_step]
   set needed_width [expr {$far_x + $lane_width + $::cwl_min_east_strip}]
   set die_width [cwl_snap [expr {2 * $die_height}] $site]
   if {$die_width < $needed_width} {
