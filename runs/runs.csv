@@ -19,3 +19,7 @@ gather_place_scheduler_positions,cwl_gather,place,0.0,0.0,-10.6,,,15126.0,54.6,1
 top_place_lane_outline_54,cwl_top,place,0.0,0.0,20.6,,,47781.1,74.3,8.6,15900,4b8b945
 gather_place_outline_50,cwl_gather,place,0.0,0.0,-8.7,,,15102.4,51.9,12.7,27233,f87113d-dirty
 top_place_gather_outline_50,cwl_top,place,0.0,0.0,12.5,,,49166.6,76.5,8.7,15780,f87113d-dirty
+lane_route_first,cwl_lane,signoff,11.4,0.0,-1.1,0,0,1812.2,,,,386db24
+lane_route_second,cwl_lane,signoff,5.1,0.0,17.7,0,0,1839.2,59.7,26.7,13646,b9f186a
+gather_route_first,cwl_gather,route,-28.3,-1686.0,2.4,0,4,,,,,386db24
+lane_route_third,cwl_lane,signoff,10.0,0.0,13.6,0,0,1852.4,60.1,29.4,13747,b75376c

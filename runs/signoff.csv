@@ -1,4 +1,18 @@
 name,figure,value
+cwl_gather,bench_query_interval_cycles,10.06
+cwl_gather,bench_window_latency_cycles,26
+cwl_gather,cell_area_um2,4281.74
+cwl_gather,core_area_um2,29075.5
+cwl_gather,die_area_um2,29816.9
+cwl_gather,excepted_endpoints,0
+cwl_gather,exceptions,2
+cwl_gather,hold_slack_ns,0.00554
+cwl_gather,period_ns,0.888
+cwl_gather,power_mw,82.6988
+cwl_gather,setup_slack_ns,0.009495
+cwl_gather,synth_cells,26368
+cwl_gather,timed_endpoints,18984
+cwl_gather,wire_length_um,325693
 cwl_lane,bench_query_interval_cycles,10.06
 cwl_lane,bench_window_latency_cycles,26
 cwl_lane,cell_area_um2,1852.4
