@@ -65,8 +65,10 @@ whether the covering test or run has been run on the design as it stands.
      - Every gated group with a reset value has the reset in its gate
        enable.
      - Bench ``reset_mid`` (reset after a configuration change, then a
-       query with no new configuration); four-state Icarus simulation.
-     - passed: bench ``reset_mid``; ``tests/xcheck`` passed
+       query with no new configuration); four-state Icarus simulation;
+       gate-level runs of the bench from random register states.
+     - passed: bench ``reset_mid``; ``tests/xcheck`` passed; gatesim 24 of
+       24 at every level on the final netlists
    * - DR6
      - The request register and the window entry write cannot share a cycle
        under the registered-input rule, so the latency table was one cycle
@@ -90,8 +92,10 @@ whether the covering test or run has been run on the design as it stands.
      - minor
      - Each lane port's maximum delay comes from its farthest copy and its
        minimum from its nearest.
-     - Flat timing at FF of the four placed lanes, and the budget record.
-     - not yet run (needs routed partitions)
+     - Flat timing at SS and FF of the routed levels with each lane by its
+       instance, and the port-slack record (``runs/flat_timing.rst``).
+     - passed: every lane port has 25 ps or more of hold slack at FF and
+       279 ps or more of setup slack at SS; budgets kept
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each
