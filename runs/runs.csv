@@ -23,3 +23,6 @@ lane_route_first,cwl_lane,signoff,11.4,0.0,-1.1,0,0,1812.2,,,,386db24
 lane_route_second,cwl_lane,signoff,5.1,0.0,17.7,0,0,1839.2,59.7,26.7,13646,b9f186a
 gather_route_first,cwl_gather,route,-28.3,-1686.0,2.4,0,4,,,,,386db24
 lane_route_third,cwl_lane,signoff,10.0,0.0,13.6,0,0,1852.4,60.1,29.4,13747,b75376c
+gather_route_second,cwl_gather,signoff,9.5,0.0,5.5,0,0,4281.7,53.9,11.1,34096,b75376c
+top_route_first,cwl_top,signoff,24.8,0.0,2.9,0,0,3051.0,77.3,6.6,21935,c2942f9
+top_route_strip_blockages,cwl_top,place,,,,,,,,,,8626e4e-dirty

@@ -27,3 +27,18 @@ cwl_lane,setup_slack_ns,0.010045
 cwl_lane,synth_cells,11949
 cwl_lane,timed_endpoints,4806
 cwl_lane,wire_length_um,48763
+cwl_top,bench_query_interval_cycles,10.06
+cwl_top,bench_window_latency_cycles,26
+cwl_top,cell_area_um2,3051
+cwl_top,core_area_um2,64282.1
+cwl_top,die_area_um2,65449.6
+cwl_top,excepted_endpoints,4
+cwl_top,exceptions,4
+cwl_top,hold_slack_ns,0.002859
+cwl_top,max_delays_ns,0.4
+cwl_top,period_ns,0.888
+cwl_top,power_mw,185.217
+cwl_top,setup_slack_ns,0.024772
+cwl_top,synth_cells,15463
+cwl_top,timed_endpoints,18650
+cwl_top,wire_length_um,163785

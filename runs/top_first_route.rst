@@ -43,9 +43,13 @@ Sign-off failed on four checks, every one of them listed in
    FAIL  ir          drop/VDD: 2.9784 % (at most 1.8), 20.8 mV at clkbuf_u_gather (132.3, 179.55)
    FAIL  ir          drop/VSS: 2.4757 % (at most 1.8), 17.3 mV at u_lane3 (289.953, 50.745)
 
-Setup and hold passed in both modes at every corner, as did gatesim (24
-of 24 runs on the final netlist), equivalence, lvs (traced metal), routing,
-bench, coverage, mutants, power and crossings.
+Setup and hold passed in both modes at every corner (setup +24.8 ps at SS,
+hold +2.9 ps at FF), as did gatesim (24 of 24 runs on the final netlist),
+equivalence, lvs (traced metal, partitions by their pins), drc (0 markers
+outside the 66,167 in stock classes, 1,695 s), routing, bench, coverage,
+mutants, power (185.2 mW, 178.5 mW of it in the partitions and memories) and
+crossings. The levels check failed because the gather partition's own run
+is FAIL.
 
 The IR drop has two causes. The cells in the 2 um strip north of the gather
 (``clkbuf_u_gather`` among them) hang on M1 and M2 rails with no strap
@@ -61,11 +65,13 @@ cells, as in the gather; the port skew from the register tree's own spread.
    * - Figure
      - First route
    * - Setup slack, SS (own paths, partitions by their views)
-     - met
+     - +24.8 ps
    * - Hold slack, FF
-     - met
+     - +2.9 ps
    * - Mean clock arrival at the top's registers, SS
      - 359 ps
+   * - Power, workload
+     - 185.2 mW
    * - IR drop, VDD / VSS (at most 1.8%)
      - 2.98% / 2.48%
    * - Utilization (cells, taps and partitions over the core)

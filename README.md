@@ -36,16 +36,16 @@ SRAMs and register files rest on their typical-only views and are estimates.
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +10.0 ps, gather +9.5 ps, top met; flat +10.0 ps | `signoff run`; `runs/flat_timing.rst` |
-| Hold at FF, routed and extracted | met | lane +13.6 ps, gather +5.5 ps, top met; flat +2.9 ps | `signoff run`; `runs/flat_timing.rst` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +10.0 ps, gather +9.5 ps, top +24.8 ps; flat +10.0 ps | `signoff run`; `runs/flat_timing.rst` |
+| Hold at FF, routed and extracted | met | lane +13.6 ps, gather +5.5 ps, top +2.9 ps; flat +2.9 ps | `signoff run`; `runs/flat_timing.rst` |
 | Clock slew at TT | at most 60 ps | lane 30.5, gather 72.0 (miss), top 73.9 (miss) | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 13.2, gather 36.7, top 45.9 (miss) | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 13.2, gather 36.7, top 47.7 (miss) | `signoff run` |
 | Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; placed 51.9% and 57.0% | `flow/*/floorplan.mk`, `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 11.72 and 11.93 um | `scripts/check_floorplan.py` on the routed top |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 32% of cells per level | lane 29.4%, gather 11.1%, top 6.6% (routed) | `scripts/check_floorplan.py --routed` |
 | Static IR drop | top 1.8%, partitions 1.2% | lane 0.53%, gather 0.83%, top 2.98% (miss) | `signoff run` (ir) |
-| Power, workload | | lane 23.9 mW, gather 82.7 mW | `signoff run` (power) |
+| Power, workload | | lane 23.9 mW, gather 82.7 mW, top 185.2 mW in all | `signoff run` (power) |
 | Scan | eight chains per level, every chain shifts | lane 134 to 135 flops, gather 489 to 490, top 1,526 to 1,532 through all levels; every chain shifts | `tests/scan/run_scan.sh` |
 | Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
 | Coverage | 90% of lines and branches | passed at every level | `signoff run` (coverage), in CI |
@@ -114,7 +114,7 @@ the content of its inputs changed.
 - The top's static IR drop is 2.98% (VDD) and 2.48% (VSS) against 1.8%. Cells
   in the strip north of the gather lack a nearby strap, and the lanes' supply
   pins are reached by M7 straps 10.8 um apart.
-- One port register of the top is 45.9 ps from the mean against 44.4 ps,
+- One port register of the top is up to 47.7 ps (FF) from the mean against 44.4 ps,
   and eight window merge data pins exceed the 320 ps slew limit at SS.
 - The top cannot pass its levels check while the gather fails.
 - A steady pan on one slot takes 12 cycles per query (DR9).
