@@ -41,7 +41,7 @@ SRAMs and register files rest on their typical-only views and are estimates.
 | Clock slew at TT | at most 60 ps | lane 30.5, gather 72.0 (miss), top 73.9 (miss) | `signoff run` |
 | Port-register skew | 5% of the period (44.4 ps) | lane 13.2, gather 36.7, top 47.7 (miss) | `signoff run` |
 | Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; placed 51.9% and 57.0% | `flow/*/floorplan.mk`, `scripts/check_floorplan.py` |
-| Channels between partitions | at most 12 um | 11.72 and 11.93 um | `scripts/check_floorplan.py` on the routed top |
+| Channels between partitions | at most 12 um | 11.72, 11.89 and 11.93 um | `scripts/check_floorplan.py` on the routed top |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 32% of cells per level | lane 29.4%, gather 11.1%, top 6.6% (routed) | `scripts/check_floorplan.py --routed` |
 | Static IR drop | top 1.8%, partitions 1.2% | lane 0.53%, gather 0.83%, top 2.98% (miss) | `signoff run` (ir) |
