@@ -76,3 +76,17 @@ The gather's first routed sign-off then showed that ``scan_in`` also needs a
 buffer at a partition's edge, and that setup, slew and capacitance want a
 margin for extraction. Those changes reach the lane too, so the lane was
 built again with them; this record is the first lane that passed.
+
+Third route
+-----------
+
+The lane was built a third time with ``scan_in`` buffers and the setup,
+slew and capacitance margins, and passed again (``SIGNOFF PASS cwl_lane``):
+setup +10.0 ps at SS, hold +13.6 ps at FF, clock slew 30.5 ps at TT, port
+skew 13.2 ps, IR drop 0.53%, 23.9 mW, SLVT 29.4% of 13,747 cells. Its clock
+tree stage ran just before the hook learned to refuse leaves of gated trees
+(commit b75376c); the register files landed on leaves of the ungated tree
+(``clknet_1_0__leaf_clk_regs`` and ``clknet_1_1__leaf_clk_regs``), which the
+guarded hook also accepts. The stage is stamped with the earlier hook, so
+the next ``make`` builds the lane again from its clock tree. The top and the
+flat timing use this lane.
