@@ -56,3 +56,25 @@ The three that remain cannot be seen at the top's ports:
   address pins move.
 
 These are listed as weaknesses of the bench, not proved equivalences.
+
+Mutants after the bench's random-start fix
+------------------------------------------
+
+The full sign-off runs of the routed levels drew the mutants again with the
+bench that starts its clock low and holds the design's assertions off until
+the first reset ends. The bars were met, with one new survivor at each of
+the lane and the top, both in the reorder memory's ``written_valid``:
+
+.. code-block:: text
+
+   cwl_lane  all 100 % (30 of 30), control 90 % (18 of 20)
+             survivor 93: rtl/cwl_reorder.sv:171: reset_n_sampled stuck at 1 in 'read_pending <= 1'b0;'
+             survivor 98: rtl/cwl_reorder.sv:99: arrival_valid stuck at 1 in 'written_valid <= 1'b0;'
+   cwl_top   all 96.7 % (29 of 30), control 95 % (19 of 20)
+             survivor 22: rtl/cwl_gather.sv:144: u_gather.level_read_request[1] stuck at 1
+             survivor 93: rtl/cwl_reorder.sv:97: u_lane1.u_reorder.written_valid stuck at 1
+
+The ``written_valid`` survivors were not analysed in this pass and are
+listed as a weakness of the bench. A test that holds back a row write while
+the reorder memory is read at the same address is the likely one to catch
+them; it has not been written.
