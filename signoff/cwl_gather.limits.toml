@@ -26,3 +26,8 @@ name = "clk"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 168.858 um x 176.58 um, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29817.0

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 61.506 um x 67.77 um, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4168.3

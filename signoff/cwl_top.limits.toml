@@ -77,3 +77,8 @@ max = 11.0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 30.0
+
+# Outline at RTL freeze: 361.80 um x 180.90 um
+[[goal]]
+figure = "die_area_um2"
+max = 65449.7
