@@ -46,22 +46,29 @@ if {$mode eq "scan"} {
   set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  set_input_delay {*}$outside -max 415 [get_ports {query_valid query_data[*]}]
-  set_input_delay {*}$outside -max 505 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
-  # Give the query unit's crossings a shorter top share, since the query
-  # unit sits in the channel right against the gather's east edge.
-  set_input_delay {*}$outside -max 400 [get_ports {fwd_query_credit req_valid req_data[*]}]
-  set_input_delay {*}$outside -max 563 [get_ports {rst_n scan_in[*]}]
+  # Budget revision 1 (doc/budgets.rst), from the flat run
+  set_input_delay {*}$outside -max 435 [get_ports {query_valid query_data[*]}]
+  set_input_delay {*}$outside -max 525 [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+  set_input_delay {*}$outside -max 280 [get_ports {fwd_query_credit req_valid req_data[*]}]
+  set_input_delay {*}$outside -max 260 [get_ports rst_n]
+  set_input_delay {*}$outside -max 563 [get_ports {scan_in[*]}]
 
   # Leave scan_en a whole cycle to spread, since it changes only ahead of
   # scan shift, whose budget the scan mode holds it to.
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
-  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 460 [get_ports {query_ready fill_ready}]
-  set_output_delay {*}$outside -max 400 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]
-  set_output_delay {*}$outside -max 563 [get_ports {ret*_valid ret*_data[*] scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [all_outputs]
+  set_input_delay {*}$outside -min -5 [get_ports {query_valid query_data[*] fill_valid fill_addr[*] fill_data[*] scan_in[*]}]
+  set_input_delay {*}$outside -min 0 [get_ports {fwd_query_credit req_valid req_data[*] rst_n scan_en}]
+  set_output_delay {*}$outside -max 435 [get_ports {query_ready fill_ready}]
+  set_output_delay {*}$outside -max 210 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]
+  set_output_delay {*}$outside -max 450 [get_ports {ret*_valid ret*_data[*]}]
+  set_output_delay {*}$outside -max 563 [get_ports {scan_out[*]}]
+
+  # Hold the forwarded query past the edge, since the flat run needs it
+  # held 42 ps after the partition's mean arrival at FF.
+  set_output_delay {*}$outside -min -65 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]
+  set_output_delay {*}$outside -min -5 [get_ports {ret*_valid ret*_data[*]}]
+  set_output_delay {*}$outside -min 0 [get_ports {query_ready fill_ready scan_out[*]}]
 }
 
 # Derates

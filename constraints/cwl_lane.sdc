@@ -46,15 +46,20 @@ if {$mode eq "scan"} {
   set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
-  set_input_delay {*}$outside -max 563 [get_ports {ret_valid ret_data[*] row_credit}]
-  set_input_delay {*}$outside -max 563 [get_ports {rst_n scan_in[*]}]
+  # Budget revision 1 (doc/budgets.rst), from the far copy of the flat run
+  set_input_delay {*}$outside -max 480 [get_ports {ret_valid ret_data[*]}]
+  set_input_delay {*}$outside -max 210 [get_ports row_credit]
+  set_input_delay {*}$outside -max 405 [get_ports rst_n]
+  set_input_delay {*}$outside -max 563 [get_ports {scan_in[*]}]
 
   # Leave scan_en a whole cycle to spread, since it changes only ahead of
   # scan shift, whose budget the scan mode holds it to.
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 563 [get_ports {row_valid row_data[*] scan_out[*]}]
+  set_output_delay {*}$outside -max 175 [get_ports row_valid]
+  set_output_delay {*}$outside -max 155 [get_ports {row_data[*]}]
+  set_output_delay {*}$outside -max 563 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
 

@@ -316,10 +316,118 @@ proc pin_slack {pin} {
   return $slack
 }
 
+# Mean early and late clock arrival over every register of an instance, as
+# the instance's own constraints count its port delays
+proc instance_clock {instance} {
+  set sums {min 0.0 max 0.0}
+  set count 0
+  dict for {register clocking} $::clock_pins {
+    if {![inside $register $instance]} {
+      continue
+    }
+    lassign $clocking pin edge
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {$path eq "NULL" || $path eq ""} {
+        break
+      }
+      dict set times $side [$path arrival]
+    }
+    if {[dict size $times] != 2} {
+      continue
+    }
+    foreach side {min max} {
+      dict set sums $side [expr {[dict get $sums $side] + [dict get $times $side]}]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    fail "no clocked register in $instance"
+  }
+  return [dict map {side sum} $sums {expr {$sum / $count}}]
+}
+
+# Arrival and required time of a pin's worst path on the session's side
+proc pin_times {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path $vertex $::side]
+  set slack [pin_slack $pin]
+  if {$path eq "NULL" || $path eq "" || $slack eq ""} {
+    return ""
+  }
+  set arrival [$path arrival]
+  set slack [expr {$slack * 1e-12}]
+  if {$::side eq "max"} {
+    return [list $arrival [expr {$arrival + $slack}]]
+  }
+  return [list $arrival [expr {$arrival - $slack}]]
+}
+
+# The delay outside an instance's port, as the instance's own set_input_delay
+# or set_output_delay would state it: for an input, the worst arrival at the
+# first loads inside; for an output, the required time at the driver inside.
+# Setup counts inputs from the late register clock and outputs to the early
+# one, hold the other way round.
+set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
+proc outside_delay {pin instance direction clock} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set found ""
+  if {$direction eq "input"} {
+    foreach load [far_loads $pin $instance input] {
+      set times [pin_times $load]
+      if {$times eq ""} {
+        continue
+      }
+      set arrival [lindex $times 0]
+      if {$::side eq "max"} {
+        set delay [expr {$arrival - [dict get $clock max]}]
+        if {$found eq "" || $delay > $found} {
+          set found $delay
+        }
+      } else {
+        set delay [expr {$arrival - [dict get $clock min]}]
+        if {$found eq "" || $delay < $found} {
+          set found $delay
+        }
+      }
+    }
+  } else {
+    foreach driver [sta::net_driver_pins $net] {
+      if {![inside [get_full_name $driver] $instance]} {
+        continue
+      }
+      set times [pin_times $driver]
+      if {$times eq ""} {
+        continue
+      }
+      set required [lindex $times 1]
+      if {$::side eq "max"} {
+        set uncertainty [expr {25e-12}]
+        set found [expr {$::period - $uncertainty + [dict get $clock min] - $required}]
+      } else {
+        set uncertainty [expr {8e-12}]
+        set found [expr {[dict get $clock max] + $uncertainty - $required}]
+      }
+    }
+  }
+  if {$found eq ""} {
+    return ""
+  }
+  return [format "%.1f" [expr {$found * 1e12}]]
+}
+
 # Time the paths through each partition's ports
 set instance_rows {}
 set port_rows {}
 foreach {instance cell} $partitions {
+  set clock [instance_clock $instance]
+  say "$instance registers: mean clock arrival [picoseconds [dict get $clock min]] ps early,\
+    [picoseconds [dict get $clock max]] ps late"
   foreach direction {input output} {
     set pins [port_pins $instance $direction]
     set worst_slack ""
@@ -339,7 +447,7 @@ foreach {instance cell} $partitions {
         continue
       }
       lappend port_rows [list $mode $corner $check $instance [get_full_name $pin] $direction \
-        [format "%.1f" $slack] $where]
+        [format "%.1f" $slack] $where [outside_delay $pin $instance $direction $clock]]
       if {$worst_slack eq "" || $slack < $worst_slack} {
         set worst_slack $slack
         set worst_pin $pin
@@ -538,7 +646,7 @@ write_table design.tsv {mode corner check worst_slack_ps tns_ps violations regis
   startpoint endpoint} [list $design_row]
 write_table instances.tsv {mode corner check instance direction ports worst_slack_ps tns_ps violations
   worst_port startpoint endpoint} $instance_rows
-write_table ports.tsv {mode corner check instance port direction slack_ps worst_pin} $port_rows
+write_table ports.tsv {mode corner check instance port direction slack_ps worst_pin outside_ps} $port_rows
 write_table clock.tsv {mode corner group registers unclocked min_ps max_ps mean_ps spread_ps
   design_mean_ps largest_offset_ps} $clock_rows
 write_table registers.tsv {mode corner group register arrival_ps} $register_rows
