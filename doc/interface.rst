@@ -424,10 +424,51 @@ rising edges of ``clk``, which gives every level at least two edges of reset.
      - Keep their contents.
 
 A packet or fill that transfers in the first cycle in which ``query_ready`` or
-``fill_ready`` is high again is taken as usual.
+``fill_ready`` is high again is taken as usual. The levels leave reset at the
+third rising edge after ``rst_n`` rises, both ready outputs rise at the
+fourth, and the first transfer can take place at the fifth.
+
+``query_ready`` and ``fill_ready`` behave as usual for the first two edges
+after ``rst_n`` falls, so a transfer can still complete at the port until
+the third edge. Every port behaves as follows around reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Port
+     - Transfers up to the third edge after ``rst_n`` falls
+     - From the third edge on
+   * - Query
+     - Every query whose last beat has not transferred by the third edge is
+       dropped, one that transfers at the third edge included. The
+       configuration returns to its reset values, whatever packets were
+       taken before.
+     - ``query_ready`` stays low until the fourth edge after ``rst_n``
+       rises.
+   * - Fill
+     - A row whose SRAM write was granted at or before the third edge is
+       written whole. Every other row in the fill path is lost, a row that
+       transfers at the third edge included. No row is ever written in
+       part.
+     - ``fill_ready`` stays low until the fourth edge after ``rst_n``
+       rises.
+   * - Window
+     - A beat offered before the third edge transfers at it when
+       ``window_ready`` is high, and is withdrawn otherwise. No later beat
+       of that window is sent, so the last window may end after any row.
+     - ``window_valid`` stays low, and ``window_ready`` is ignored, until
+       the first beat of a query accepted after reset, which is row 0 of
+       its window.
 
 Requests that meet
 ------------------
+
+The tables give the outcome wherever two requests can meet on one address
+or resource. Where the order is free, the table says so.
+
+Crop SRAMs and the fill path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -437,22 +478,116 @@ Requests that meet
      - Outcome
    * - Fill and read of one SRAM in one cycle
      - The read wins and returns the SRAM's old contents. The fill waits in
-       the fill buffer, in order, until the SRAM has a cycle without a read.
-   * - Fill of a slot, then a query of that slot
-     - A query accepted at or after the edge at which the fill transferred
-       reads the new row. The gather holds the request out of the scheduler
-       window while a fill for its slot is still buffered.
-   * - Query of a slot, then a fill of that slot
+       the fill path's pending write, and every later fill waits behind it,
+       even one for another SRAM. A fill for the other SRAM of the same bank
+       is written in that cycle.
+   * - Fill of a slot and a query of that slot at the same edge, or the
+       query at a later edge
+     - The query reads the new row. The gather holds a request out of the
+       scheduler window while any fill for its slot is in the fill path (the
+       input register, the buffer or the pending write), and every request
+       behind it waits too.
+   * - Fill of a slot whose crop is being read (the query accepted first)
      - Not allowed. Refill a slot only after the last beat of its last query
-       has transferred on the window port. A fill that arrives earlier may
-       give that query any mix of old and new rows.
+       has transferred on the window port. The gather does not hold such a
+       fill back. It is written in the first cycle in which its SRAM has no
+       read, between the query's row reads, so the window may mix old and
+       new rows.
+   * - Fill into the half of the slots that queries are reading
+     - Allowed, but the fill waits for a cycle without a read of its SRAM.
+       At the full query rate each SRAM of that half is read in most cycles,
+       so the fill and every fill behind it may wait for as long as the
+       reads continue.
    * - Two fills of one row
-     - Written in order; the later one stays.
-   * - Configuration packet and queries in flight
-     - Queries accepted before the packet use the old configuration, those
-       accepted after it the new one.
-   * - Rows of one query in the four banks
-     - The order in which rows are read is free. Windows come back in the
-       order of acceptance, rows k = 0 to 8 in order.
-   * - Reset and transfers in flight
-     - See `Reset`_.
+     - Written in order. The later one stays.
+   * - ``fill_ready`` low
+     - No transfer takes place. Hold ``fill_valid`` and the row until
+       ``fill_ready`` is high. The rows already taken are written in order
+       and none is lost. ``fill_ready`` falls when fewer than two of the
+       fill buffer's four entries are free, and rises again when one is free.
+       When the DMA fills only the half of the slots that no query reads,
+       ``fill_ready`` stays high and the port takes a row every cycle.
+
+Query unit and tags
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Configuration packet among queries in flight
+     - Packets leave the query unit's buffer in the order of acceptance.
+       A configuration packet needs no tag and takes effect at the edge at
+       which it leaves, so every query accepted before it uses the old
+       configuration and every query accepted after it the new one. A
+       configuration packet behind a query that waits for a tag or a request
+       credit waits with it.
+   * - Query while all six tags are in use
+     - The query waits at the head of the query unit's buffer, and every
+       packet behind it waits too. When the buffers fill, ``query_ready``
+       falls.
+   * - Two queries of one slot
+     - Both read the crop. Their windows come back in the order of
+       acceptance.
+
+Scheduler window and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two levels needing one bank in one cycle
+     - One level is granted the bank by the rotating level priority
+       (:doc:`plan`, Scheduler). The other takes a row in another free
+       bank or waits. The order in which rows are read is free. Windows come
+       back in the order of acceptance, rows k = 0 to 8 in order.
+   * - Two window entries finishing in one cycle
+     - Both entries are free from the next cycle. The request buffer hands
+       at most one request a cycle to the lowest free entry, and returns one
+       ``req_credit`` pulse for each request that it hands on, so the two
+       entries are filled in two successive cycles and no credit is lost.
+   * - New request while an entry finishes
+     - An entry whose last row is granted is free from the next cycle. A
+       request takes another free entry in the same cycle, or waits one
+       cycle.
+
+Lane reorder memory
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Row write and read of one entry in one cycle
+     - Does not occur. A row that arrives in the cycle in which it is needed
+       is taken from the ``ret`` bus and bypasses the memory. A row that is
+       needed next but arrives while a read is in flight is taken in the
+       next cycle from the register that holds the last written row.
+   * - Rows of different queries arriving interleaved
+     - Each row goes to its own entry, 10 x tag + row, and the lane reads
+       the tags in rotation.
+
+Window port
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``window_ready`` low during a beat
+     - The beat stays on ``window_data`` with ``window_valid`` high and does
+       not change until it transfers. The output buffer holds two beats.
+       The merge then stops, the four-entry row buffers fill and the lanes
+       stop on their credits. Once all six tags are in use and the query
+       buffers are full, ``query_ready`` falls. Fills go on.
+   * - ``window_ready`` high while ``window_valid`` is low
+     - Nothing happens.
