@@ -6,7 +6,11 @@ and who worked concrete cases through it. Each finding below gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument, and model
 runs by the subcommand of ``model/cwl_model.py``. The state column says
-whether the covering test or run has been run on the design as it stands.
+whether the finding is open or closed, and by which run. Every bench run
+named there passed in the full sign-off runs of all three levels (the lane's
+third route and the gather's second route on the working tree of commit
+b75376c, the top's first route at commit c2942f9), on the RTL and on the
+final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +31,8 @@ whether the covering test or run has been run on the design as it stands.
        (row + level + slot) mod 4, for reads and fills alike.
      - Bench ``workload`` (centred and random mix); model ``rates``
        (centred and random separately).
-     - passed: bench 10.06 cycles; model 10.00 centred, 10.01 random
+     - closed by bench ``workload`` at 10.06 cycles and model ``rates``
+       at 10.00 (centred) and 10.01 (random)
    * - DR2
      - Zero rows granted only when their level has no bank grant come last,
        and a level free to pick any bank returns rows out of order; first
@@ -38,7 +43,8 @@ whether the covering test or run has been run on the design as it stands.
        head row.
      - Bench ``latency`` (windows partly outside at every side); model
        ``latency`` for every first row and column from -10 to 16.
-     - passed: bench 26 cycles; model at most 28 over every first row and column
+     - closed by bench ``latency`` at 26 cycles and model ``latency`` at
+       28 cycles or less over every first row and column
    * - DR3
      - Valid/ready between levels with registered inputs sees ready a cycle
        late, so a row is taken twice or the rate halves.
@@ -48,7 +54,7 @@ whether the covering test or run has been run on the design as it stands.
        two-entry skid buffer.
      - Bench ``backpressure`` (random ``window_ready``, no lost or repeated
        beat).
-     - passed
+     - closed by bench ``backpressure``
    * - DR4
      - A 6-bit crop-relative position wraps, so flow +60.0 reads real taps
        where zeros belong, and P = pixel + flow needs 22 bits.
@@ -57,7 +63,7 @@ whether the covering test or run has been run on the design as it stands.
        -10 to 16.
      - Bench ``extreme`` against the model's vectors (pixel 0 and 4095,
        extreme flow, shift 7).
-     - passed, every beat equal to the model's
+     - closed by bench ``extreme``, every beat equal to the model's
    * - DR5
      - A clock-gated register whose enable is low during reset keeps its
        value, so a configuration survives reset and is unknown at power-up.
@@ -67,8 +73,10 @@ whether the covering test or run has been run on the design as it stands.
      - Bench ``reset_mid`` (reset after a configuration change, then a
        query with no new configuration); four-state Icarus simulation;
        gate-level runs of the bench from random register states.
-     - passed: bench ``reset_mid``; ``tests/xcheck`` passed; gatesim 24 of
-       24 at every level on the final netlists
+     - closed by bench ``reset_mid``, the four-state check on the RTL of
+       commit c669bc0 and 24 of 24 gate-level runs at every level. Two
+       surviving mutants that remove the reset of the lane's reorder flags
+       remain a bench weakness (:doc:`../runs/mutants`).
    * - DR6
      - The request register and the window entry write cannot share a cycle
        under the registered-input rule, so the latency table was one cycle
@@ -76,7 +84,7 @@ whether the covering test or run has been run on the design as it stands.
      - minor
      - Table corrected to 26 cycles, a margin of 4.
      - Bench ``latency`` (FIGURE window_latency_cycles).
-     - passed: 26 cycles
+     - closed by bench ``latency`` at 26 cycles
    * - DR7
      - Window depths beyond about 4.5 never fill, because the reorder memory
        holds 6 tags, and at depth 2 the rate is about 12 cycles, so choosing
@@ -85,7 +93,8 @@ whether the covering test or run has been run on the design as it stands.
      - The depth is chosen nearest the planned size among the values whose
        modelled rate meets 11 cycles on both workloads.
      - Model ``rates`` for depths 2 to 6, recorded with the first synthesis.
-     - run: depth 4 kept (``runs/first_synthesis.rst``)
+     - closed by model ``rates`` at the first synthesis (commit c669bc0),
+       depth 4 kept (:doc:`../runs/first_synthesis`)
    * - DR8
      - One lane budget taken from the far positions misses hold at the near
        lanes, whose return wires are short.
@@ -94,8 +103,9 @@ whether the covering test or run has been run on the design as it stands.
        minimum from its nearest.
      - Flat timing at SS and FF of the routed levels with each lane by its
        instance, and the port-slack record (``runs/flat_timing.rst``).
-     - passed: every lane port has 25 ps or more of hold slack at FF and
-       279 ps or more of setup slack at SS; budgets kept
+     - closed by the flat timing of commit c2942f9, with 25.4 ps or more
+       of hold slack at FF and 279.1 ps or more of setup slack at SS on
+       every lane port, budgets kept (:doc:`../runs/flat_timing`)
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each
@@ -105,7 +115,9 @@ whether the covering test or run has been run on the design as it stands.
        load different banks. A long run of one slot with one displacement
        still needs up to 12 cycles, which is listed as open.
      - Bench ``pan``; model ``rates`` (pan and pan on one slot).
-     - bench ``pan`` passed at 10.00; one slot 12.00 in the model, open
+     - open. Bench ``pan`` meets the rate at 10.00 cycles with slots in
+       rotation, but one slot takes 12.00 cycles in model ``rates`` at
+       commit c669bc0, which stands in ``signoff/pending``.
    * - DR10
      - The DMA may refill a slot while an accepted query of that slot waits,
        and a buffered fill may be overtaken by a later query of its slot.
@@ -114,7 +126,7 @@ whether the covering test or run has been run on the design as it stands.
        gather holds a request out of the window while a fill for its slot is
        buffered.
      - Bench ``fill_read`` (fill then immediate query of the slot).
-     - passed
+     - closed by bench ``fill_read``
    * - DR11
      - Two window entries can finish in one cycle while a one-bit credit
        reports one, so the top loses window space and finally hangs.
@@ -123,4 +135,4 @@ whether the covering test or run has been run on the design as it stands.
        which feeds the window at most one request a cycle.
      - Bench ``credits`` (entries finishing together at many phases, then a
        long burst).
-     - passed
+     - closed by bench ``credits``

@@ -479,8 +479,8 @@ Crop SRAMs and the fill path
    * - Fill and read of one SRAM in one cycle
      - The read wins and returns the SRAM's old contents. The fill waits in
        the fill path's pending write, and every later fill waits behind it,
-       even one for another SRAM. A fill for the other SRAM of the same bank
-       is written in that cycle.
+       even one for another SRAM. A read blocks only its own SRAM, so a
+       pending fill for the other SRAM of the bank is written in that cycle.
    * - Fill of a slot and a query of that slot at the same edge, or the
        query at a later edge
      - The query reads the new row. The gather holds a request out of the
