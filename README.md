@@ -62,7 +62,7 @@ SRAMs and register files rest on their typical-only views and are estimates.
 | `scripts/` | the floorplan, scan and Vt check, and flat timing |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions that the sign-off command reads |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the budgets and the design review table |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes (`integration.rst`), the budgets and the design review table |
 | `runs/` | the table of runs, run records and layout pictures |
 | `tests/` | vectors and cases written by the project, the four-state reset check and the scan shift simulation |
 
