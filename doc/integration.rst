@@ -201,7 +201,8 @@ edges clear the input registers that have no reset of their own.
 Every query in flight is dropped, so a window whose beats have begun may
 stop after any row, and the first beat after reset is row 0 of the first
 query accepted after it. A fill whose SRAM write has not been granted by
-the third edge is lost. :doc:`interface` (Reset) gives the outcome for each port.
+the third edge is lost. :doc:`interface` (Reset) gives the outcome for
+each port.
 
 Scan
 ----
@@ -256,7 +257,7 @@ workload's power, with 5 mW for each ``fakeram_256x128`` and 2 mW for each
 
    * - Level
      - IR limit
-     - IR drop, VDD / VSS
+     - Worst static drop
      - Power, workload (estimate)
      - Run
    * - ``cwl_lane``
@@ -271,7 +272,7 @@ workload's power, with 5 mW for each ``fakeram_256x128`` and 2 mW for each
      - second route, working tree of b75376c
    * - ``cwl_top``
      - 1.8%
-     - 2.98% / 2.48% (miss, estimate)
+     - VDD 2.98%, VSS 2.48% (miss, estimate)
      - 185.2 mW in all, 178.5 mW of it in the partitions and memories
      - first route, c2942f9
 
@@ -330,8 +331,9 @@ and the east strip, at a placement density of 0.60.
 
 The partitions route M2 to M6, and their abstracts block M1 to M6. The top
 routes signals on M2 to M7 and crosses the partitions only on M7, which
-runs vertically. M8 and M9 carry only the supply straps. The edge pins are on M4 (west and east) and M5 (north) in their preferred
-directions, so the block may be flipped but never rotated by 90 degrees.
+runs vertically. M8 and M9 carry only the supply straps. The edge pins are
+on M4 (west and east) and M5 (north) in their preferred directions, so the
+block may be flipped but never rotated by 90 degrees.
 
 Hand-off files
 --------------
@@ -399,7 +401,8 @@ miss stands in ``signoff/pending``:
      - Figure against limit
      - Cause
    * - Model, steady pan of one slot
-     - 12.00 cycles per query against 11.0 (model ``rates``)
+     - 12.00 cycles per query against 11.0 (model ``rates``, commit
+       c669bc0)
      - Three rows of every level in one bank
    * - ``cwl_gather`` clock slew at TT
      - 72.0 ps against 60 on 33 of 3,918 clock pins
