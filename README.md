@@ -93,18 +93,27 @@ folder on commit c5ff7af.
 make signoff
 ```
 
-rebuilds every level from a clean checkout to GDS, writes the hand-off
-views (`build/handoff/LEVEL/`: netlist, SPEF, SDC and GDS of every level,
-and the LEF and one Liberty a corner of each partition, each Liberty written
-in a session of its own from the SDC without port drivers), runs the full
+rebuilds every level from a clean checkout to GDS, runs the full
 `signoff run` at every level with `--record`, the floorplan, scan and Vt
 check on the placed and the routed levels, the scan shift simulation
-(`tests/scan/run_scan.sh`) and the flat timing (`scripts/flat_timing.py`).
+(`tests/scan/run_scan.sh`) and the flat timing (`scripts/flat_timing.py`),
+and writes and checks the hand-off views (`make handoff`).
 It takes about three hours on 8 cores. Single stages run as
 `make synth-cwl_lane`, `make route-cwl_gather`, `make final-cwl_top` and so
 on (see `flow/README.rst`). `build/` may be a link to a scratch folder; every
 result is rebuilt from the committed files, and a stage runs again only when
 the content of its inputs changed.
+
+## Hand-off views
+
+`make handoff` writes into `build/handoff/LEVEL/` the netlist, SPEF, GDS
+and one plain SDC for each of the modes `func` and `scan` of every level, and
+the LEF and one Liberty a corner (SS, TT, FF) of each partition, all from the
+final databases. One SPEF serves every corner, since the platform has one
+set of extraction rules. The SDCs have their port budgets resolved against
+the layout and read without the sign-off tool. Each SDC is read back in a
+fresh OpenSTA session, and each LEF is compared with the top's placement of
+the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
