@@ -17,6 +17,7 @@ signoff: final-cwl_lane final-cwl_gather final-cwl_top
 	done; \
 	$(MAKE) level-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) xcheck || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) handoff || status=1; \
 	echo "signoff: exit $$status"; \

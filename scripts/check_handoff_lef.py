@@ -206,7 +206,7 @@ def compare(name, lef_path, placement, failures, notes):
             fail(f"{instance} has an unknown orientation {placed['orient']}")
         elif not needed <= macro["symmetry"]:
             missing = " ".join(sorted(needed - macro["symmetry"]))
-            notes.append(f"{name}: {instance} is placed {placed['orient']}, and the LEF states no SYMMETRY {missing}")
+            fail(f"{instance} is placed {placed['orient']}, and the LEF states no SYMMETRY {missing}")
 
     # Pins that the top connects against the LEF's pins
     lef_pins = macro["pins"]

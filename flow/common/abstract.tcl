@@ -33,4 +33,18 @@ set latency [open $::env(ABSTRACT_DIR)/${name}_$corner.latency w]
 puts $latency [mean_clock_arrival clk]
 close $latency
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$name.lef
+
+# State the symmetry, since the top places lanes mirrored about the x axis
+set lef_file $::env(ABSTRACT_DIR)/$name.lef
+set channel [open $lef_file r]
+set text [read $channel]
+close $channel
+if {![regexp {\n\s*SYMMETRY } $text]} {
+  if {![regsub {(\n(\s*)SIZE [^\n]*\n)} $text "\\1\\2SYMMETRY X Y ;\n" text]} {
+    error "no SIZE statement in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+}
 puts "Wrote $::env(ABSTRACT_DIR)/${name}_$corner.lib and $name.lef from $source"
