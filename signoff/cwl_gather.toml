@@ -25,42 +25,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
+# Budget revision 1 (doc/budgets.rst)
 # Query and fill ports, from the top's west strip
 [[timing.port]]
 name = "query_*"
 modes = ["func"]
-input_ns = [0.0, 0.415]
-output_ns = [0.0, 0.460]
+input_ns = [-0.005, 0.435]
+output_ns = [0.0, 0.435]
 
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.460]
+input_ns = [-0.005, 0.525]
+output_ns = [0.0, 0.435]
 
 # Crossings to the query unit and the lanes
 [[timing.port]]
 name = "fwd_query_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.280]
+output_ns = [-0.065, 0.210]
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.280]
+output_ns = [-0.065, 0.210]
 
 [[timing.port]]
 name = "ret*"
 modes = ["func"]
-output_ns = [0.0, 0.563]
+output_ns = [-0.005, 0.450]
 
 # Reset and scan, from the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.563]
+input_ns = [0.0, 0.260]
 
 [[timing.port]]
 name = "scan_*"

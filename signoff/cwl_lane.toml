@@ -25,24 +25,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after synthesis"
 
+# Budget revision 1 (doc/budgets.rst)
 # Return rows, from the gather partition across the central channel
 [[timing.port]]
 name = "ret_*"
 modes = ["func"]
-input_ns = [0.0, 0.563]
+input_ns = [0.0, 0.480]
 
-# Window rows, to the top's east strip
+# Window rows to the top's east strip, and their credit
 [[timing.port]]
-name = "row_*"
+name = "row_credit"
 modes = ["func"]
-input_ns = [0.0, 0.563]
-output_ns = [0.0, 0.563]
+input_ns = [0.0, 0.210]
+
+[[timing.port]]
+name = "row_valid"
+modes = ["func"]
+output_ns = [0.0, 0.175]
+
+[[timing.port]]
+name = "row_data*"
+modes = ["func"]
+output_ns = [0.0, 0.155]
 
 # Reset and scan, from the top
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.563]
+input_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = "scan_*"
