@@ -16,6 +16,8 @@ module cwl_tb;
   localparam int REPLAY_FILLS = 24;
   localparam int STALL_LIMIT = 4000;
   localparam int RESET_EDGES = 4;
+  localparam int LEVEL_RESET_EDGES = 2;
+  localparam int RESET_OFFSETS = 31;
   localparam int EXTREME_PACKETS = 64;
   localparam int EXTREME_BEATS = EXTREME_PACKETS * WINDOW_ROWS;
   localparam int TIMING_PACKETS = 160;
@@ -119,6 +121,7 @@ module cwl_tb;
     int resets_done;
     int first_query_edge;
     int first_fill_edge;
+    int ports_back_edge;
 
     // Configuration model
     int model_shift[LEVELS];
@@ -587,6 +590,13 @@ module cwl_tb;
       fill_pending[entry_slot(entry)]++;
     endfunction
 
+    function automatic void push_fill_first(int address, logic [FILL_DATA_BITS-1:0] data);
+      logic [FILL_ENTRY_BITS-1:0] entry;
+      entry = {1'b0, FILL_ADDR_BITS'(address), data};
+      fill_queue.push_front(entry);
+      fill_pending[entry_slot(entry)]++;
+    endfunction
+
     function automatic void apply_fill(logic [FILL_ENTRY_BITS-1:0] entry);
       int address;
       int slot;
@@ -852,6 +862,7 @@ module cwl_tb;
       if (reset_count == reset_length + 3) begin
         reset_count = -1;
         resets_done++;
+        ports_back_edge = cycle + 1;
       end
 
       // Check the held beat
@@ -959,6 +970,7 @@ module cwl_tb;
       resets_done = 0;
       first_query_edge = -1;
       first_fill_edge = -1;
+      ports_back_edge = -1;
       model_centre = 8;
       for (int level = 0; level < LEVELS; level++) begin
         model_shift[level] = level;
@@ -1535,42 +1547,72 @@ module cwl_tb;
   endtask
 
   task automatic run_reset_min();
-    int offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 16, 19, 22, 25, 28, 31};
-    int target;
+    int offset;
+    int length;
+    int fill_slot;
+    int query_slot;
+    int fill_level;
+    int fill_row;
     prefill(32'h0000_ffff);
     core.query_mask = 32'h0000_ffff;
-    set_kinds(50, 50, 0, 0, 0);
     core.ready_pct = 100;
 
-    // Reset while idle
-    core.reset_request = RESET_EDGES;
-    wait_reset();
-    for (int phase = 0; phase < 16; phase++) begin
-      core.ready_pct = phase % 4 == 3 ? 15 : 100;
-      for (int index = 0; index < 1 + phase % 3; index++) begin
+    // Sweep the reset over every edge of a query's passage. A pulse of the
+    // minimum four edges at the pin can reach the levels as two edges, since
+    // rst_n is asynchronous, so every second phase holds rst_n for exactly
+    // two edges to give the levels that worst case.
+    for (int phase = 0; phase < 2 * RESET_OFFSETS; phase++) begin
+      offset = phase / 2;
+      length = phase % 2 == 0 ? RESET_EDGES : LEVEL_RESET_EDGES;
+
+      // Reset alone while idle, so that the first query below takes tag 0
+      core.reset_request = length;
+      wait_reset();
+
+      // Send a centred query, a few more behind it, and fills of slots that no query reads
+      core.ready_pct = phase % 8 >= 6 ? 15 : 100;
+      core.push_query(core.make_query(core.random_range(0, 15), KIND_CENTRED), 0);
+      for (int index = 0; index < phase % 3; index++) begin
         core.push_query(core.make_query(core.random_range(0, 15), KIND_NEAR), 0);
       end
       core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
       core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
-      target = core.queries_accepted + 1;
-      wait_queries(target);
-      cycles(offsets[phase]);
-      core.reset_request = RESET_EDGES;
+
+      // Reset in mid-traffic, offset edges after the centred query transfers.
+      // At an offset of 6 the last row that reaches each lane is row 0 of tag
+      // 0, which the lane's reorder memory still holds when the next query
+      // takes tag 0 again.
+      wait_queries(core.queries_accepted + 1);
+      cycles(offset);
+      core.reset_request = length;
       while (core.reset_count < 0) begin
         @(step_done);
       end
 
-      // Offer a query and a fill together as the ports come back
-      core.push_query(core.make_query(core.random_range(0, 15), KIND_CENTRED), 0);
-      core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
+      // Offer a fill of new data and a query as the ports come back, then
+      // query the filled slot. Earlier fills went to slots that this run
+      // reads only after the fill was seen, so they are not sent again.
+      core.fill_history.delete();
+      fill_slot = core.random_range(0, 15);
+      query_slot = (fill_slot + core.random_range(1, 15)) % 16;
+      fill_level = core.random_range(0, LEVELS - 1);
+      fill_row = core.random_range(4, 13);
+      core.push_fill_first((fill_slot * LEVELS + fill_level) * CROP_SIZE + fill_row, core.random_row());
+      core.query_queue.push_front({DELAY_BITS'(0), core.make_query(query_slot, KIND_CENTRED)});
+      core.push_query(core.make_query(fill_slot, KIND_CENTRED), 0);
       wait_reset();
       core.ready_pct = 100;
       wait_idle();
-      $display("%s: reset %0d edges after acceptance done, first query at edge %0d, first fill at edge %0d",
-               core.test_name, offsets[phase], core.first_query_edge, core.first_fill_edge);
+      if (core.first_query_edge != core.ports_back_edge || core.first_fill_edge != core.ports_back_edge) begin
+        core.fail($sformatf("after a reset of %0d edges, the first query transfers at edge %0d and the first fill at edge %0d, the ports are back at edge %0d",
+                            length, core.first_query_edge, core.first_fill_edge, core.ports_back_edge));
+      end
+      $display("%s: reset of %0d edges at %0d edges after acceptance done, query and fill taken at edge %0d",
+               core.test_name, length, offset, core.first_query_edge);
     end
 
     // Check normal operation afterwards
+    set_kinds(50, 50, 0, 0, 0);
     start_auto_fill(32'hffff_0000, 1'b0);
     core.query_auto = 1'b1;
     core.ready_pct = 70;
