@@ -17,7 +17,8 @@ module cwl_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int RESET_EDGES = 4;
   localparam int LEVEL_RESET_EDGES = 2;
-  localparam int RESET_OFFSETS = 31;
+  localparam int RESET_OFFSET_FIRST = -3;
+  localparam int RESET_OFFSET_LAST = 30;
   localparam int EXTREME_PACKETS = 64;
   localparam int EXTREME_BEATS = EXTREME_PACKETS * WINDOW_ROWS;
   localparam int TIMING_PACKETS = 160;
@@ -122,6 +123,10 @@ module cwl_tb;
     int first_query_edge;
     int first_fill_edge;
     int ports_back_edge;
+    int reset_start_edge;
+    bit drive_through_reset;
+    logic [QUERY_ENTRY_BITS-1:0] reset_queries[$];
+    logic [FILL_ENTRY_BITS-1:0] reset_fills[$];
 
     // Configuration model
     int model_shift[LEVELS];
@@ -590,13 +595,6 @@ module cwl_tb;
       fill_pending[entry_slot(entry)]++;
     endfunction
 
-    function automatic void push_fill_first(int address, logic [FILL_DATA_BITS-1:0] data);
-      logic [FILL_ENTRY_BITS-1:0] entry;
-      entry = {1'b0, FILL_ADDR_BITS'(address), data};
-      fill_queue.push_front(entry);
-      fill_pending[entry_slot(entry)]++;
-    endfunction
-
     function automatic void apply_fill(logic [FILL_ENTRY_BITS-1:0] entry);
       int address;
       int slot;
@@ -782,9 +780,11 @@ module cwl_tb;
       rst_n = 1'b0;
       reset_length = length;
       reset_count = 0;
+      reset_start_edge = cycle;
+      if (drive_through_reset) begin
+        return;
+      end
       drivers_on = 1'b0;
-      first_query_edge = -1;
-      first_fill_edge = -1;
       if (query_on_bus) begin
         query_queue.push_front({DELAY_BITS'(0), query_data});
         if (!query_data[PACKET_KIND_BIT]) begin
@@ -803,6 +803,8 @@ module cwl_tb;
     // Fills still buffered at reset may be lost, so the latest ones are sent again before their slots are read
     function automatic void clear_after_reset();
       logic [FILL_ENTRY_BITS-1:0] entry;
+      first_query_edge = -1;
+      first_fill_edge = -1;
       if (expected_query.size() > 0) begin
         windows_cleared += expected_query[expected_query.size() - 1] - expected_query[0] + 1;
       end
@@ -824,6 +826,20 @@ module cwl_tb;
         dirty[entry_slot(entry)]++;
       end
       held_valid = 1'b0;
+
+      // Count a query still on the bus, and put the packets meant for the first cycle after reset in front
+      if (query_on_bus && !query_data[PACKET_KIND_BIT]) begin
+        busy[query_bus_slot] = 1;
+      end
+      for (int index = reset_fills.size() - 1; index >= 0; index--) begin
+        fill_queue.push_front(reset_fills[index]);
+        fill_pending[entry_slot(reset_fills[index])]++;
+      end
+      reset_fills.delete();
+      for (int index = reset_queries.size() - 1; index >= 0; index--) begin
+        query_queue.push_front(reset_queries[index]);
+      end
+      reset_queries.delete();
     endfunction
 
     // One cycle of stimulus and checking, between falling edge and the next rising edge
@@ -971,6 +987,10 @@ module cwl_tb;
       first_query_edge = -1;
       first_fill_edge = -1;
       ports_back_edge = -1;
+      reset_start_edge = -1;
+      drive_through_reset = 1'b0;
+      reset_queries.delete();
+      reset_fills.delete();
       model_centre = 8;
       for (int level = 0; level < LEVELS; level++) begin
         model_shift[level] = level;
@@ -1549,28 +1569,42 @@ module cwl_tb;
   task automatic run_reset_min();
     int offset;
     int length;
+    int base;
     int fill_slot;
     int query_slot;
-    int fill_level;
-    int fill_row;
+    int fill_address;
     prefill(32'h0000_ffff);
     core.query_mask = 32'h0000_ffff;
     core.ready_pct = 100;
+
+    // Keep offering packets through the first edges of reset, which the ports may still take
+    core.drive_through_reset = 1'b1;
 
     // Sweep the reset over every edge of a query's passage. A pulse of the
     // minimum four edges at the pin can reach the levels as two edges, since
     // rst_n is asynchronous, so every second phase holds rst_n for exactly
     // two edges to give the levels that worst case.
-    for (int phase = 0; phase < 2 * RESET_OFFSETS; phase++) begin
-      offset = phase / 2;
+    for (int phase = 0; phase < 2 * (RESET_OFFSET_LAST - RESET_OFFSET_FIRST + 1); phase++) begin
+      offset = RESET_OFFSET_FIRST + phase / 2;
       length = phase % 2 == 0 ? RESET_EDGES : LEVEL_RESET_EDGES;
 
-      // Reset alone while idle, so that the first query below takes tag 0
+      // Reset alone while idle, so that the first query below takes tag 0.
+      // Every fill so far has been read back or went to a slot that no
+      // query reads, so none is sent again.
+      core.fill_history.delete();
       core.reset_request = length;
       wait_reset();
 
-      // Send a centred query, a few more behind it, and fills of slots that no query reads
+      // Start the reset up to three edges before the query transfers
       core.ready_pct = phase % 8 >= 6 ? 15 : 100;
+      base = core.queries_accepted;
+      if (offset < 0) begin
+        core.fill_history.delete();
+        core.reset_request = length;
+        cycles(-offset - 1);
+      end
+
+      // Send a centred query, a few more behind it, and fills of slots that no query reads
       core.push_query(core.make_query(core.random_range(0, 15), KIND_CENTRED), 0);
       for (int index = 0; index < phase % 3; index++) begin
         core.push_query(core.make_query(core.random_range(0, 15), KIND_NEAR), 0);
@@ -1582,27 +1616,30 @@ module cwl_tb;
       // At an offset of 6 the last row that reaches each lane is row 0 of tag
       // 0, which the lane's reorder memory still holds when the next query
       // takes tag 0 again.
-      wait_queries(core.queries_accepted + 1);
-      cycles(offset);
-      core.reset_request = length;
+      if (offset >= 0) begin
+        wait_queries(base + 1);
+        cycles(offset);
+        core.fill_history.delete();
+        core.reset_request = length;
+      end
       while (core.reset_count < 0) begin
         @(step_done);
       end
 
-      // Offer a fill of new data and a query as the ports come back, then
-      // query the filled slot. Earlier fills went to slots that this run
-      // reads only after the fill was seen, so they are not sent again.
-      core.fill_history.delete();
+      // Offer a query and a fill of new data as the ports come back, then query the filled slot
       fill_slot = core.random_range(0, 15);
       query_slot = (fill_slot + core.random_range(1, 15)) % 16;
-      fill_level = core.random_range(0, LEVELS - 1);
-      fill_row = core.random_range(4, 13);
-      core.push_fill_first((fill_slot * LEVELS + fill_level) * CROP_SIZE + fill_row, core.random_row());
-      core.query_queue.push_front({DELAY_BITS'(0), core.make_query(query_slot, KIND_CENTRED)});
-      core.push_query(core.make_query(fill_slot, KIND_CENTRED), 0);
+      fill_address = (fill_slot * LEVELS + core.random_range(0, LEVELS - 1)) * CROP_SIZE + core.random_range(4, 13);
+      core.reset_fills.push_back({1'b0, FILL_ADDR_BITS'(fill_address), core.random_row()});
+      core.reset_queries.push_back({DELAY_BITS'(0), core.make_query(query_slot, KIND_CENTRED)});
+      core.reset_queries.push_back({DELAY_BITS'(0), core.make_query(fill_slot, KIND_CENTRED)});
       wait_reset();
       core.ready_pct = 100;
       wait_idle();
+      if (core.queries_accepted == base || core.reset_start_edge - core.accept_edge[base] != offset + 1) begin
+        core.fail($sformatf("bench error, reset at %0d edges after acceptance was asked for, it started at %0d", offset,
+                            core.queries_accepted == base ? -1 : core.reset_start_edge - core.accept_edge[base] - 1));
+      end
       if (core.first_query_edge != core.ports_back_edge || core.first_fill_edge != core.ports_back_edge) begin
         core.fail($sformatf("after a reset of %0d edges, the first query transfers at edge %0d and the first fill at edge %0d, the ports are back at edge %0d",
                             length, core.first_query_edge, core.first_fill_edge, core.ports_back_edge));
@@ -1610,6 +1647,7 @@ module cwl_tb;
       $display("%s: reset of %0d edges at %0d edges after acceptance done, query and fill taken at edge %0d",
                core.test_name, length, offset, core.first_query_edge);
     end
+    core.drive_through_reset = 1'b0;
 
     // Check normal operation afterwards
     set_kinds(50, 50, 0, 0, 0);
