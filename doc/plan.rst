@@ -440,3 +440,107 @@ logic is added to reach the old figure.
 A run of queries all on one slot with one displacement (a steady pan of one
 crop) still takes 12 cycles per query at every depth, because the same bank
 holds three rows of every level. This is open.
+
+Verification
+------------
+
+The testbench ``tb/cwl_tb.sv`` drives the top's ports. It computes every
+window from the formulas in :doc:`interface` (Window computation), using its
+own copy of the crops that it has filled and of the configuration registers.
+It compares each beat as it transfers and counts every window back. Sign-off
+runs the same twelve runs at every level, which is the most that it allows.
+You select a run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - Centred and near queries at full rate while the other half of the
+       slots is refilled. Gives the sustained query interval.
+   * - ``latency``
+     - Lone queries. Centred ones must return their last beat at exactly 26
+       edges, and those off centre within 30.
+   * - ``pan``
+     - A steady pan with slots in rotation, within 11 cycles a query.
+   * - ``config``
+     - Configuration packets among queries.
+   * - ``backpressure``
+     - ``window_ready`` high 50% of the time, in bursts, 10% and 90%.
+   * - ``fill_read``
+     - Fills of SRAMs that are being read, and queries of a slot in the
+       cycle after its fill transfers or a little later.
+   * - ``extreme``
+     - 64 packets at the limits of the formats, against the reference
+       model's windows.
+   * - ``timing``
+     - A fixed stream in which every acceptance and every beat must fall on
+       the edge that the reference model gives.
+   * - ``reset_mid``
+     - Resets in sustained traffic and after a configuration change.
+   * - ``reset_min``
+     - The reset sweep described below.
+   * - ``credits``
+     - Windows that complete out of order around an overloaded bank, then a
+       burst at full rate, within 11 cycles a query.
+   * - ``random``
+     - Random mixes of all of the above, with resets of 4 to 7 edges.
+
+Reset tests
+~~~~~~~~~~~
+
+The engine has one clock and one reset, and every level leaves reset at the
+same edge (see `Clocking and reset`_). In every run the testbench checks that
+``query_ready``, ``fill_ready`` and ``window_valid`` are low from the third
+edge after ``rst_n`` falls until the first edge after the levels leave reset.
+At each reset it drops the windows and the configuration that the reset
+clears.
+
+``reset_min`` starts a reset at every edge from three edges before a centred
+query transfers to 30 edges after it. The first edge of reset at the levels
+then falls on each stage of the latency budget, from the ingress register to
+the last beat, and on the tag release and credit returns that follow. Each
+offset is run twice, with ``rst_n`` low for exactly four edges, the minimum in
+:doc:`interface` (Reset), and for exactly two. A four-edge pulse at the pin
+may reach the levels as two edges, which a zero-delay simulation never shows,
+so the two-edge pulse stands in for that case. The query takes tag 0 after an
+idle reset. At an offset of 6 edges, row 0 of tag 0 is then the last row in
+every lane's reorder memory when the next query takes tag 0 again. Through
+each reset the testbench offers a query, and a fill of new data to a crop row
+that a second query then reads. The query and the fill must both transfer at
+the first edge at which the ports are back, and both windows are checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covered by
+   * - Reset alone
+     - ``reset_min``, an idle reset before each of its 68 phases. ``timing``,
+       one idle reset before the stream.
+   * - Reset in mid-traffic
+     - ``reset_mid``, at a random edge in sustained traffic with
+       ``window_ready`` high 80% of the time. ``reset_min``, the sweep, with
+       up to two more queries and two fills in flight, and ``window_ready``
+       high 15% of the time in a quarter of the phases. ``random``, in about
+       one phase in eight.
+   * - An access in the first cycle after the reset ends
+     - ``reset_min``, a query and a fill at every reset, each at the first
+       edge at which its port is back.
+   * - Reset at its minimum length
+     - Four edges at the pin in ``reset_min``, ``reset_mid`` and ``timing``.
+       Two edges at every level in half of the ``reset_min`` phases.
+   * - Resets alone and together
+     - Does not apply, because ``rst_n`` is the only reset.
+   * - From a random start state
+     - The gate-level sign-off runs every run on the synthesized and the
+       final netlists from three random starts and from all ones, and the
+       mutant runs start from all ones. ``tests/xcheck/run_xcheck.sh``
+       starts a generic-gate netlist with every flop unknown and checks that
+       no control output is unknown after a four-edge reset. The testbench
+       judges no output before the first reset has acted.
+   * - In each cycle of a transfer between clocks
+     - Does not apply, because the engine has one clock. The ``reset_min``
+       sweep covers each cycle of a query's passage and of the credit
+       crossings between the levels instead.
