@@ -1574,6 +1574,7 @@ module cwl_tb;
     int query_slot;
     int fill_address;
     prefill(32'h0000_ffff);
+    cycles(20);
     core.query_mask = 32'h0000_ffff;
     core.ready_pct = 100;
 
@@ -1589,8 +1590,8 @@ module cwl_tb;
       length = phase % 2 == 0 ? RESET_EDGES : LEVEL_RESET_EDGES;
 
       // Reset alone while idle, so that the first query below takes tag 0.
-      // Every fill so far has been read back or went to a slot that no
-      // query reads, so none is sent again.
+      // The idle engine has written every earlier fill but those of slots
+      // that no query reads, so none is sent again.
       core.fill_history.delete();
       core.reset_request = length;
       wait_reset();
@@ -1599,7 +1600,6 @@ module cwl_tb;
       core.ready_pct = phase % 8 >= 6 ? 15 : 100;
       base = core.queries_accepted;
       if (offset < 0) begin
-        core.fill_history.delete();
         core.reset_request = length;
         cycles(-offset - 1);
       end
@@ -1619,7 +1619,6 @@ module cwl_tb;
       if (offset >= 0) begin
         wait_queries(base + 1);
         cycles(offset);
-        core.fill_history.delete();
         core.reset_request = length;
       end
       while (core.reset_count < 0) begin
