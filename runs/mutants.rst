@@ -181,12 +181,12 @@ stay listed as survivors:
   argument is checked formally below.
 - Gather 3, the test enable of level 1's return register gate inverted. With
   ``scan_en`` low the gate then passes every edge, so ``ret1_data`` takes the
-  extraction output also while ``ret1_valid`` is low. The interface gives
-  ``ret_data`` a meaning only with ``ret_valid`` (Returned row), and the lane
-  takes it only then, as the register file's write enable, the holding
-  register's gate enable and in the bypass compare. No port of the top
-  changes, and a testbench that drives the top cannot see the gather's
-  ports.
+  extraction output also while ``ret1_valid`` is low. ``ret_data`` carries
+  a row only in a cycle with ``ret_valid`` (see the interface, Returned
+  row), and the lane uses it only then, because its register file writes,
+  its holding register loads and its bypass compares only while the
+  registered ``ret_valid`` is high. No port of the top changes, and a
+  testbench that drives the top cannot see the gather's ports.
 - Top 22, ``level_read_request[1]`` stuck at 1. ``grant_bank`` is a register
   without reset, and the scheduler asserts that no zero row picks a bank,
   so ``grant_bank`` is set without a read only in the cycle after the
