@@ -16,6 +16,9 @@ module cwl_tb;
   localparam int REPLAY_FILLS = 24;
   localparam int STALL_LIMIT = 4000;
   localparam int RESET_EDGES = 4;
+  localparam int LEVEL_RESET_EDGES = 2;
+  localparam int RESET_OFFSET_FIRST = -3;
+  localparam int RESET_OFFSET_LAST = 30;
   localparam int EXTREME_PACKETS = 64;
   localparam int EXTREME_BEATS = EXTREME_PACKETS * WINDOW_ROWS;
   localparam int TIMING_PACKETS = 160;
@@ -119,6 +122,11 @@ module cwl_tb;
     int resets_done;
     int first_query_edge;
     int first_fill_edge;
+    int ports_back_edge;
+    int reset_start_edge;
+    bit drive_through_reset;
+    logic [QUERY_ENTRY_BITS-1:0] reset_queries[$];
+    logic [FILL_ENTRY_BITS-1:0] reset_fills[$];
 
     // Configuration model
     int model_shift[LEVELS];
@@ -772,9 +780,11 @@ module cwl_tb;
       rst_n = 1'b0;
       reset_length = length;
       reset_count = 0;
+      reset_start_edge = cycle;
+      if (drive_through_reset) begin
+        return;
+      end
       drivers_on = 1'b0;
-      first_query_edge = -1;
-      first_fill_edge = -1;
       if (query_on_bus) begin
         query_queue.push_front({DELAY_BITS'(0), query_data});
         if (!query_data[PACKET_KIND_BIT]) begin
@@ -793,6 +803,8 @@ module cwl_tb;
     // Fills still buffered at reset may be lost, so the latest ones are sent again before their slots are read
     function automatic void clear_after_reset();
       logic [FILL_ENTRY_BITS-1:0] entry;
+      first_query_edge = -1;
+      first_fill_edge = -1;
       if (expected_query.size() > 0) begin
         windows_cleared += expected_query[expected_query.size() - 1] - expected_query[0] + 1;
       end
@@ -814,6 +826,20 @@ module cwl_tb;
         dirty[entry_slot(entry)]++;
       end
       held_valid = 1'b0;
+
+      // Count a query still on the bus, and put the packets meant for the first cycle after reset in front
+      if (query_on_bus && !query_data[PACKET_KIND_BIT]) begin
+        busy[query_bus_slot] = 1;
+      end
+      for (int index = reset_fills.size() - 1; index >= 0; index--) begin
+        fill_queue.push_front(reset_fills[index]);
+        fill_pending[entry_slot(reset_fills[index])]++;
+      end
+      reset_fills.delete();
+      for (int index = reset_queries.size() - 1; index >= 0; index--) begin
+        query_queue.push_front(reset_queries[index]);
+      end
+      reset_queries.delete();
     endfunction
 
     // One cycle of stimulus and checking, between falling edge and the next rising edge
@@ -852,6 +878,7 @@ module cwl_tb;
       if (reset_count == reset_length + 3) begin
         reset_count = -1;
         resets_done++;
+        ports_back_edge = cycle + 1;
       end
 
       // Check the held beat
@@ -959,6 +986,11 @@ module cwl_tb;
       resets_done = 0;
       first_query_edge = -1;
       first_fill_edge = -1;
+      ports_back_edge = -1;
+      reset_start_edge = -1;
+      drive_through_reset = 1'b0;
+      reset_queries.delete();
+      reset_fills.delete();
       model_centre = 8;
       for (int level = 0; level < LEVELS; level++) begin
         model_shift[level] = level;
@@ -1535,42 +1567,89 @@ module cwl_tb;
   endtask
 
   task automatic run_reset_min();
-    int offsets[16] = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 13, 16, 19, 22, 25, 28, 31};
-    int target;
+    int offset;
+    int length;
+    int base;
+    int fill_slot;
+    int query_slot;
+    int fill_address;
     prefill(32'h0000_ffff);
+    cycles(20);
     core.query_mask = 32'h0000_ffff;
-    set_kinds(50, 50, 0, 0, 0);
     core.ready_pct = 100;
 
-    // Reset while idle
-    core.reset_request = RESET_EDGES;
-    wait_reset();
-    for (int phase = 0; phase < 16; phase++) begin
-      core.ready_pct = phase % 4 == 3 ? 15 : 100;
-      for (int index = 0; index < 1 + phase % 3; index++) begin
+    // Keep offering packets through the first edges of reset, which the ports may still take
+    core.drive_through_reset = 1'b1;
+
+    // Sweep the reset over every edge of a query's passage. A pulse of the
+    // minimum four edges at the pin can reach the levels as two edges, since
+    // rst_n is asynchronous, so every second phase holds rst_n for exactly
+    // two edges to give the levels that worst case.
+    for (int phase = 0; phase < 2 * (RESET_OFFSET_LAST - RESET_OFFSET_FIRST + 1); phase++) begin
+      offset = RESET_OFFSET_FIRST + phase / 2;
+      length = phase % 2 == 0 ? RESET_EDGES : LEVEL_RESET_EDGES;
+
+      // Reset alone while idle, so that the first query below takes tag 0.
+      // The idle engine has written every earlier fill but those of slots
+      // that no query reads, so none is sent again.
+      core.fill_history.delete();
+      core.reset_request = length;
+      wait_reset();
+
+      // Start the reset up to three edges before the query transfers
+      core.ready_pct = phase % 8 >= 6 ? 15 : 100;
+      base = core.queries_accepted;
+      if (offset < 0) begin
+        core.reset_request = length;
+        cycles(-offset - 1);
+      end
+
+      // Send a centred query, a few more behind it, and fills of slots that no query reads
+      core.push_query(core.make_query(core.random_range(0, 15), KIND_CENTRED), 0);
+      for (int index = 0; index < phase % 3; index++) begin
         core.push_query(core.make_query(core.random_range(0, 15), KIND_NEAR), 0);
       end
       core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
       core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
-      target = core.queries_accepted + 1;
-      wait_queries(target);
-      cycles(offsets[phase]);
-      core.reset_request = RESET_EDGES;
+
+      // Reset in mid-traffic, offset edges after the centred query transfers.
+      // At an offset of 6 the last row that reaches each lane is row 0 of tag
+      // 0, which the lane's reorder memory still holds when the next query
+      // takes tag 0 again.
+      if (offset >= 0) begin
+        wait_queries(base + 1);
+        cycles(offset);
+        core.reset_request = length;
+      end
       while (core.reset_count < 0) begin
         @(step_done);
       end
 
-      // Offer a query and a fill together as the ports come back
-      core.push_query(core.make_query(core.random_range(0, 15), KIND_CENTRED), 0);
-      core.push_fill(core.random_range(16, 31) * ROWS_PER_SLOT + core.random_range(0, ROWS_PER_SLOT - 1), core.random_row());
+      // Offer a query and a fill of new data as the ports come back, then query the filled slot
+      fill_slot = core.random_range(0, 15);
+      query_slot = (fill_slot + core.random_range(1, 15)) % 16;
+      fill_address = (fill_slot * LEVELS + core.random_range(0, LEVELS - 1)) * CROP_SIZE + core.random_range(4, 13);
+      core.reset_fills.push_back({1'b0, FILL_ADDR_BITS'(fill_address), core.random_row()});
+      core.reset_queries.push_back({DELAY_BITS'(0), core.make_query(query_slot, KIND_CENTRED)});
+      core.reset_queries.push_back({DELAY_BITS'(0), core.make_query(fill_slot, KIND_CENTRED)});
       wait_reset();
       core.ready_pct = 100;
       wait_idle();
-      $display("%s: reset %0d edges after acceptance done, first query at edge %0d, first fill at edge %0d",
-               core.test_name, offsets[phase], core.first_query_edge, core.first_fill_edge);
+      if (core.queries_accepted == base || core.reset_start_edge - core.accept_edge[base] != offset + 1) begin
+        core.fail($sformatf("bench error, reset at %0d edges after acceptance was asked for, it started at %0d", offset,
+                            core.queries_accepted == base ? -1 : core.reset_start_edge - core.accept_edge[base] - 1));
+      end
+      if (core.first_query_edge != core.ports_back_edge || core.first_fill_edge != core.ports_back_edge) begin
+        core.fail($sformatf("after a reset of %0d edges, the first query transfers at edge %0d and the first fill at edge %0d, the ports are back at edge %0d",
+                            length, core.first_query_edge, core.first_fill_edge, core.ports_back_edge));
+      end
+      $display("%s: reset of %0d edges at %0d edges after acceptance done, query and fill taken at edge %0d",
+               core.test_name, length, offset, core.first_query_edge);
     end
+    core.drive_through_reset = 1'b0;
 
     // Check normal operation afterwards
+    set_kinds(50, 50, 0, 0, 0);
     start_auto_fill(32'hffff_0000, 1'b0);
     core.query_auto = 1'b1;
     core.ready_pct = 70;
