@@ -338,13 +338,14 @@ block may be flipped but never rotated by 90 degrees.
 Hand-off files
 --------------
 
-``make handoff`` copies the views of every level into ``build/handoff/``.
-It runs after ``make final-cwl_top``, which builds the partitions and their
-abstracts first.
+``make handoff`` writes the views of every level into
+``build/handoff/LEVEL/`` from the final databases and checks them. It runs
+after ``make final-cwl_top``, which builds the partitions and their
+abstracts first, and ``make signoff`` runs it as its last step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 34 66
 
    * - File
      - Contents
@@ -353,28 +354,31 @@ abstracts first.
    * - ``cwl_top/cwl_top.v``
      - Final netlist of the top, with ``cwl_gather`` and ``cwl_lane`` as
        instances
-   * - ``cwl_top/cwl_top.spef``
-     - Parasitics of the top's own nets from the flow's final extraction
-   * - ``cwl_top/cwl_top.sdc``
-     - Constraints of the top, modes ``func`` and ``scan``
+   * - ``LEVEL/LEVEL.spef``
+     - Parasitics of the level's own nets from the flow's final extraction
+   * - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_scan.sdc``
+     - Plain constraints of each mode, with the port budgets resolved
+       against the layout; a partition's are budget revision 1
    * - ``LEVEL/LEVEL.lef``
-     - Abstract of ``cwl_gather`` or ``cwl_lane``
+     - Abstract of ``cwl_gather`` or ``cwl_lane``, with ``SYMMETRY X Y``
    * - ``LEVEL/LEVEL_WC.lib``, ``LEVEL_TC.lib``, ``LEVEL_BC.lib``
      - Timing model of the partition at SS, TT and FF, written from the
-       routed level with its extracted parasitics
-   * - ``LEVEL/LEVEL.v``, ``LEVEL.gds``, ``LEVEL.spef``
-     - Final netlist, layout and parasitics of the partition
-   * - ``LEVEL/LEVEL.sdc``
-     - Constraints of the partition, modes ``func`` and ``scan``
+       routed level with its extracted parasitics, one corner a session
+   * - ``LEVEL/LEVEL.v``, ``LEVEL.gds``
+     - Final netlist and layout of the partition
+   * - ``README``
+     - The file list, the reference pins and the mean clock arrivals
 
-Each SDC is one file for both modes. It selects the mode from
-``CWL_MODE``, else from ``SIGNOFF_MODE``, and falls back to mode ``flow``
-(``func`` with ``scan_en`` free), so set one of them before you read it.
-Each Liberty view is written in a session of its own in mode ``flow`` from
-the SDC without port drivers, so it keeps the scan arcs. The mean clock
-arrival at each partition's registers (``LEVEL_CORNER.latency``), which the
-top's clock tree allows for, stays under ``build/flow/LEVEL/abstract/`` and
-is not copied.
+The platform has one set of extraction rules, so one SPEF serves the SS, TT
+and FF corners alike. Each SDC reads in plain OpenSTA without the sign-off
+tool: every port delay keeps the register nearest the mean clock arrival as
+its ``-reference_pin``, so the budgets still count from the mean arrival at
+whichever corner you time. ``make handoff`` reads each SDC back into a fresh
+OpenSTA session with the level's Liberty, netlist and SPEF, and fails on an
+unconstrained endpoint, a query that matches nothing or a figure that
+differs from the layout's own. It also holds each partition's LEF pins and
+size to the top's placement of it. Each Liberty view is written in mode
+``flow`` from the SDC without port drivers, so it keeps the scan arcs.
 
 There is no abstract of the top. Time the engine flat, as
 ``scripts/flat_timing.py`` does: read the three netlists, link ``cwl_top``,
