@@ -10,7 +10,7 @@ top_orfs = $(call orfs,cwl_top) CWL_ABSTRACTS=$(CWL_TOP_ABSTRACTS)
 top_stage = bash flow/cwl_top/stage.sh $(1)
 top_results = $(BUILD)/cwl_top/results/asap7/cwl_top/base
 
-.PHONY: top synth-cwl_top floorplan-cwl_top place-cwl_top cts-cwl_top route-cwl_top final-cwl_top report-cwl_top check-cwl_top picture-cwl_top floorplan-check
+.PHONY: top synth-cwl_top floorplan-cwl_top place-cwl_top cts-cwl_top route-cwl_top final-cwl_top report-cwl_top check-cwl_top picture-cwl_top floorplan-check ir-cwl_top ir-picture-cwl_top
 top: report-cwl_top picture-cwl_top check-cwl_top
 
 synth-cwl_top: $(CWL_TOP_NEEDS)
@@ -49,6 +49,28 @@ check-cwl_top: place-cwl_top
 
 picture-cwl_top: place-cwl_top
 	openroad -python -no_splash -exit flow/cwl_top/picture.py $(top_results)/3_place.odb $(CURDIR)/runs/cwl_top_place.png
+
+# Estimate the static drop of a stage's layout (placement by default) from the
+# workload's power in the last sign-off runs, fed over the top's M9 pins as
+# sign-off feeds it. The estimate fails above CWL_IR_LIMIT percent.
+CWL_IR_SIGNOFF ?= build/signoff
+CWL_IR_STAGE ?= 3_place
+CWL_IR_LIMIT ?= 1.4
+CWL_IR_ODB ?= $(top_results)/$(CWL_IR_STAGE).odb
+CWL_IR_OUT ?= $(BUILD)/cwl_top/ir/$(CWL_IR_STAGE)
+ir_block_mw = $(foreach level,cwl_gather cwl_lane,$(level)=$(shell python3 -c \
+	'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(CWL_IR_SIGNOFF)/$(level)/report.json))
+ir-cwl_top:
+	CWL_IR_ODB=$(CWL_IR_ODB) CWL_IR_POWER=$(CWL_IR_SIGNOFF)/cwl_top/power/instances.tsv \
+		CWL_IR_BLOCK_MW="$(ir_block_mw)" CWL_IR_LIMIT=$(CWL_IR_LIMIT) CWL_IR_OUT=$(CWL_IR_OUT) \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/cwl_top/ir_map.tcl
+
+# Draw the drop maps of CWL_IR_MAPS (folders with VDD.voltage.csv and
+# VSS.voltage.csv, one row each) over the routed top
+CWL_IR_MAPS ?= $(CWL_IR_SIGNOFF)/cwl_top/ir
+ir-picture-cwl_top:
+	openroad -python -no_splash -exit flow/cwl_top/ir_picture.py --odb $(top_results)/6_final.odb \
+		--voltages $(CWL_IR_MAPS) -- $(CURDIR)/runs/cwl_top_ir.png
 
 # Show the floorplan check failing on the deliberately bad floorplan, with
 # each of the faults that the case holds
