@@ -26,3 +26,4 @@ lane_route_third,cwl_lane,signoff,10.0,0.0,13.6,0,0,1852.4,60.1,29.4,13747,b7537
 gather_route_second,cwl_gather,signoff,9.5,0.0,5.5,0,0,4281.7,53.9,11.1,34096,b75376c
 top_route_first,cwl_top,signoff,24.8,0.0,2.9,0,0,3051.0,77.3,6.6,21935,c2942f9
 top_route_strip_blockages,cwl_top,place,,,,,,,,,,8626e4e-dirty
+top_power_grid,cwl_top,final,26.7,0.0,7.6,0,0,3056.4,77.3,6.6,21974,0f3a0ec
