@@ -1,21 +1,185 @@
-# Partition clock branches
+# Top clock tree completion
 
-# Each partition's clock pin is fed from the clock port by a branch of its
-# own, delayed so that the partition's registers, which sit behind their
-# own tree's insertion delay, see the clock when the top's registers do.
+# Procedures cwl_add_buffer and cwl_clock_net come from the top's clock
+# tree preparation, which runs earlier in the same session.
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set root_net [[$block findBTerm clk] getNet]
-set branch_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-
-# Measure the top's own registers on the built tree
 set ::clock_tree_built 1
 source $::env(CWL_SDC)
-estimate_parasitics -placement
+
+# Register clock pins with their arrival at WC in ps
+proc cwl_register_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners WC]]
+  }
+  return $arrivals
+}
+
+proc cwl_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc cwl_clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Find the root of a register's group: the tap buffer or clock gate above
+# its clock pin
+proc cwl_group_root {iterm} {
+  while {1} {
+    set driver [cwl_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [string match clkbuf_tap_* [$driver getName]]} {
+      return $driver
+    }
+    set iterm [cwl_clock_input $driver]
+  }
+}
+
+# Put delay buffers ahead of a clock input, beside its instance
+proc cwl_delay {iterm count master} {
+  lassign [[$iterm getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$iterm getNet]
+    set name [[$iterm getInst] getName]_delay[incr ::cwl_delay_count]
+    set delayed [cwl_clock_net $name]
+    $iterm disconnect
+    $iterm connect $delayed
+    cwl_add_buffer $master clkbuf_$name $x $y $net $delayed
+  }
+}
+
+# Mean arrival of the registers under each key
+proc cwl_means {arrivals key_of} {
+  set times {}
+  dict for {iterm arrival} $arrivals {
+    dict lappend times [{*}$key_of $iterm] $arrival
+  }
+  return [dict map {key values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+proc cwl_leaf_driver {iterm} {
+  return [cwl_driver [$iterm getNet]]
+}
+
+proc cwl_report_arrivals {label} {
+  set values [dict values [cwl_register_arrivals]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts "$label: registers from [format %.1f [tcl::mathfunc::min {*}$values]] to [format %.1f [tcl::mathfunc::max {*}$values]] ps at WC, mean [format %.1f $mean] ps"
+}
+set ::cwl_delay_count 0
+cwl_report_arrivals "Clock tree as built"
+
+# Size the clock drivers by load: a gate or buffer whose pins see more than
+# 45 ps of estimated slew at WC goes up a size. Routed leaf nets came out
+# up to 1.5 times the estimate's capacitance, and sign-off holds clock pins
+# to 60 ps at TT.
+set sizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+set last_sizes {BUFx24_ASAP7_75t_L ICGx5_ASAP7_75t_R}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [cwl_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $master in $last_sizes} {
+      continue
+    }
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > 45} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr resized
+    }
+  }
+  puts "Clock driver sizing round $round: $resized resized"
+  if {!$resized} {
+    break
+  }
+}
+
+# Delay each group, a tap's tree or a clock gate's, towards the latest
+# group as built: a buffer for every 24 ps a group is early, then one at a
+# time while it is more than 14 ps early. The target stays fixed, since a
+# buffer too many would otherwise raise it a round at a time.
+set means [cwl_means [cwl_register_arrivals] cwl_group_root]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {root mean} $means {
+  if {$mean == $target} {
+    puts "Latest clock group: [$root getName] at [format %.1f $target] ps"
+  }
+}
+for {set round 0} {$round < 6} {incr round} {
+  if {$round > 0} {
+    set means [cwl_means [cwl_register_arrivals] cwl_group_root]
+  }
+  set added 0
+  dict for {root mean} $means {
+    set early [expr {$target - $mean}]
+    set count [expr {$early > 36 ? int($early / 24) : $early > 14}]
+    if {$root ne "NULL" && $count > 0} {
+      cwl_delay [cwl_clock_input $root] $count $delay_buffer
+      incr added $count
+    }
+  }
+  puts "Group balancing round $round: $added buffers"
+  if {!$added} {
+    break
+  }
+}
+cwl_report_arrivals "Clock tree after group balancing"
+
+# Delay each leaf buffer towards the same target, with the smaller LVT
+# buffer for the last few ps
+set fine_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set round 0} {$round < 6} {incr round} {
+  set means [cwl_means [cwl_register_arrivals] cwl_leaf_driver]
+  set added 0
+  dict for {leaf mean} $means {
+    set early [expr {$target - $mean}]
+    if {$leaf eq "NULL" || $early <= 10} {
+      continue
+    }
+    cwl_delay [cwl_clock_input $leaf] 1 [expr {$early > 20 ? $delay_buffer : $fine_buffer}]
+    incr added
+  }
+  puts "Leaf balancing round $round: $added buffers"
+  if {!$added} {
+    break
+  }
+}
+puts "Clock delay buffers: $::cwl_delay_count"
+detailed_placement
+cwl_report_arrivals "Clock tree after leaf balancing"
 set top_arrival [mean_clock_arrival clk WC]
-puts "Top registers: mean clock arrival [format %.1f $top_arrival] ps at WC"
 
 proc cwl_partition_latency {master} {
   set views [expr {$master eq "cwl_gather" ? $::env(CWL_GATHER_VIEWS) : $::env(CWL_LANE_VIEWS)}]
@@ -33,121 +197,14 @@ proc cwl_pin_arrival {iterm} {
   return [sta::time_sta_ui [dict get $arrivals clk WC]]
 }
 
-proc cwl_add_buffer {master name x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    set mterm [[$iterm getMTerm] getName]
-    if {$mterm eq "A"} {
-      $iterm connect $input
-    } elseif {$mterm eq "Y"} {
-      $iterm connect $output
-    }
-  }
-  return $inst
-}
-
-# Find the clock gate above a register's clock pin, or "root" for the
-# ungated tree
-proc cwl_clock_gate_of {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-      return root
-    }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return root
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return root
-    }
-    if {[$driver getName] eq $::cwl_register_tree_root} {
-      return [$driver getName]
-    }
-    set iterm [$driver findITerm A]
-  }
-}
-
-# Mean arrival at WC of the registers behind each clock gate
-proc cwl_gate_arrivals {} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set gate [cwl_clock_gate_of $pin]
-    dict lappend arrivals $gate [expr {[sta::time_sta_ui [dict get $corners WC]]}]
-  }
-  return [dict map {gate times} $arrivals {
-    expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}
-  }]
-}
-
-# The tree builder's root buffer of the ungated register tree, which is
-# delayed like a clock gate
-set ::cwl_register_tree_root clkbuf_regs_0_clk
-if {[$block findInst $::cwl_register_tree_root] eq "NULL"} {
-  set ::cwl_register_tree_root ""
-}
-
-# Delay the early gated trees. The tree builder balances each clock gate's
-# tree against the rest only coarsely, and the window merge's gated trees
-# arrived from 310 to 404 ps, which the top's port registers and hold
-# cannot take. A buffer goes ahead of each gate that is still early, one a
-# round, until every gate is within 10 ps of the latest.
-estimate_parasitics -placement
-set arrivals [cwl_gate_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {gate arrival} $arrivals {
-  puts "Clock gate $gate: [format %.1f $arrival] ps"
-}
-for {set round 0} {$round < 10} {incr round} {
-  if {$round > 0} {
-    estimate_parasitics -placement
-    set arrivals [cwl_gate_arrivals]
-  }
-  set added 0
-  dict for {gate arrival} $arrivals {
-    if {$gate eq "root" || $arrival >= $latest - 10} {
-      continue
-    }
-    set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    set net [$clock_pin getNet]
-    set delayed [odb::dbNet_create $block ${gate}_clk_delay$round]
-    $delayed setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    cwl_add_buffer $delay_buffer ${gate}_clkdly_$round $x $y $net $delayed
-    incr added
-  }
-  puts "Gate balancing round $round: latest [format %.1f $latest] ps, $added buffers"
-  if {!$added} {
-    break
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-set top_arrival [mean_clock_arrival clk WC]
-puts "Top registers after gate balancing: mean clock arrival [format %.1f $top_arrival] ps at WC"
-
-# Feed the branches from a root buffer of their own beside the clock pin, so
-# that they do not load the port's net and slow the register tree
+# Feed the partition branches from a root buffer of their own beside the
+# clock pin, so that they do not load the trunk
+set branch_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set root_net [[$block findBTerm clk] getNet]
 set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMin] - 2 * $dbu}]
-set branch_net [odb::dbNet_create $block clk_partitions]
-$branch_net setSigType CLOCK
+set branch_net [cwl_clock_net clk_partitions]
 cwl_add_buffer $branch_buffer clkbuf_partitions $port_x $port_y $root_net $branch_net
 
 # Drive each partition pin from a buffer beside it
@@ -155,8 +212,7 @@ set heads {}
 foreach pin $::cwl_macro_clock_pins {
   set partition [[$pin getInst] getName]
   lassign [$pin getAvgXY] found x y
-  set pin_net [odb::dbNet_create $block clk_$partition]
-  $pin_net setSigType CLOCK
+  set pin_net [cwl_clock_net clk_$partition]
   $pin connect $pin_net
   dict set heads $partition [cwl_add_buffer $branch_buffer clkbuf_$partition $x $y $branch_net $pin_net]
 }
@@ -178,8 +234,7 @@ for {set round 0} {$round < 24} {incr round} {
     set head [dict get $heads $partition]
     set count [dict get $delays $partition]
     lassign [$pin getAvgXY] found x y
-    set delay_net [odb::dbNet_create $block clk_${partition}_delay$count]
-    $delay_net setSigType CLOCK
+    set delay_net [cwl_clock_net clk_${partition}_delay$count]
     [$head findITerm A] disconnect
     [$head findITerm A] connect $delay_net
     dict set heads $partition [cwl_add_buffer $delay_buffer clkdly_${partition}_$count $x $y $branch_net $delay_net]
@@ -198,17 +253,17 @@ foreach pin $::cwl_macro_clock_pins {
   puts "Clocked $partition ($master) at [format %.1f [cwl_pin_arrival $pin]] ps with [dict get $delays $partition] delay buffers, aiming at [format %.1f $target] ps"
 }
 
-# Legalize the branch buffers before repair
+# Legalize the branch buffers, and read the constraints again, so that port
+# delays count from the built tree
 detailed_placement
-# Read the constraints again, so that port delays count from the built tree
-set ::clock_tree_built 1
 source $::env(CWL_SDC)
 estimate_parasitics -placement
 
-# Repair setup and hold, legalize, and put the new cells on the supplies.
-# The top's port paths need more hold buffers than the default cap of 20%
-# of the instances.
-repair_timing_helper -max_buffer_percent 40
+# Repair setup and hold, legalize, and put the new cells on the supplies
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Report the tree and the hold buffers by the paths they serve
+source $::env(CWL_TOP_FLOW)/clock_tree_report.tcl

@@ -36,10 +36,17 @@ export PDN_TCL = $(CWL_TOP_FLOW)/pdn.tcl
 # Placement of the top's own cells in the strips and channels
 export PLACE_DENSITY = 0.60
 
-# Clock tree: partition branches of the top's own, balanced against the
+# Clock tree: a trunk of the top's own down the channels, the tree builder
+# under its taps, then leaves and partition branches balanced against the
 # partitions' insertion delays
 export CWL_GATHER_VIEWS CWL_LANE_VIEWS
+export PRE_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
+
+# Repair. The first routed top read hold at sign-off up to 2.6 ps below the
+# route stage's estimate where both ends shared a leaf, and more only where
+# the clock estimate erred (runs/top_clock_tree_second.rst).
+export HOLD_SLACK_MARGIN = 10
 
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance
