@@ -48,6 +48,11 @@ export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
 # the clock estimate erred (runs/top_clock_tree_second.rst).
 export HOLD_SLACK_MARGIN = 10
 
+# Nets from the middle channel to the east strip detour around the lanes,
+# and their routed slew came out 1.4 times the route stage's estimate
+# (runs/top_data_slew.rst), so repair aims 35% under the limit.
+export SLEW_MARGIN = 35
+
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance
 export PRE_FINAL_REPORT_TCL = $(CWL_TOP_FLOW)/final_report_pre.tcl
