@@ -127,9 +127,8 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Delay each group, a tap's tree or a clock gate's, towards the latest
-# group as built: a buffer for every 24 ps a group is early, then one at a
-# time while it is more than 14 ps early. The target stays fixed, since a
-# buffer too many would otherwise raise it a round at a time.
+# group as built. The target stays fixed, since a buffer too many would
+# otherwise raise it a round at a time.
 set means [cwl_means [cwl_register_arrivals] cwl_group_root]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 dict for {root mean} $means {
@@ -137,22 +136,102 @@ dict for {root mean} $means {
     puts "Latest clock group: [$root getName] at [format %.1f $target] ps"
   }
 }
-for {set round 0} {$round < 6} {incr round} {
+
+# Sort the groups into families: groups whose roots hang on one net within
+# 30 um of each other take their delay from one ladder of buffers, each at
+# the rung that it needs. A rung can drive several gates, so it is a BUFx4. Scan shift runs between their registers, and a
+# chain of its own for each group would put the whole delay off the common
+# clock path, where the derates count against hold.
+set families {}
+dict for {root mean} $means {
+  if {$root eq "NULL"} {
+    continue
+  }
+  set net [[cwl_clock_input $root] getNet]
+  lassign [$root getLocation] x y
+  set found -1
+  for {set index 0} {$index < [llength $families] && $found < 0} {incr index} {
+    lassign [lindex $families $index] family_net members
+    if {$family_net ne $net} {
+      continue
+    }
+    foreach member $members {
+      lassign [$member getLocation] member_x member_y
+      if {abs($member_x - $x) + abs($member_y - $y) <= 30 * $dbu} {
+        set found $index
+        break
+      }
+    }
+  }
+  if {$found < 0} {
+    lappend families [list $net [list $root]]
+  } else {
+    lset families $found 1 [concat [lindex $families $found 1] [list $root]]
+  }
+}
+set ladder_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ladders {}
+set rungs {}
+set index 0
+foreach family $families {
+  lassign $family net members
+  if {[llength $members] > 1} {
+    foreach member $members {
+      dict set ladders $member $index
+      dict set rungs $member 0
+    }
+    dict set ladder_nets $index [list $net]
+    dict set ladder_places $index [[lindex $members 0] getLocation]
+  }
+  incr index
+}
+puts "Clock families: [llength [lsort -unique [dict values $ladders]]] ladders for [dict size $ladders] groups"
+
+# Move each group down its ladder, or add buffers ahead of a group on its
+# own: first a step for every 30 ps (ladder) or 24 ps (own chain) that the
+# group is early, then one at a time while it is more than 14 ps early
+for {set round 0} {$round < 10} {incr round} {
   if {$round > 0} {
     set means [cwl_means [cwl_register_arrivals] cwl_group_root]
   }
   set added 0
   dict for {root mean} $means {
     set early [expr {$target - $mean}]
-    set count [expr {$early > 36 ? int($early / 24) : $early > 14}]
-    if {$root ne "NULL" && $count > 0} {
+    if {$root eq "NULL" || $early <= 14} {
+      continue
+    }
+    if {![dict exists $ladders $root]} {
+      set count [expr {$round == 0 ? max(1, int($early / 24)) : 1}]
       cwl_delay [cwl_clock_input $root] $count $delay_buffer
       incr added $count
+      continue
     }
+    set ladder [dict get $ladders $root]
+    set rung [expr {[dict get $rungs $root] + ($round == 0 ? max(1, int($early / 30)) : 1)}]
+    set nets [dict get $ladder_nets $ladder]
+    while {[llength $nets] <= $rung} {
+      set next [cwl_clock_net clk_ladder_${ladder}_[llength $nets]]
+      cwl_add_buffer $ladder_buffer clkbuf_ladder_${ladder}_[llength $nets] {*}[dict get $ladder_places $ladder] [lindex $nets end] $next
+      lappend nets $next
+      incr added
+    }
+    dict set ladder_nets $ladder $nets
+    dict set rungs $root $rung
+    set input [cwl_clock_input $root]
+    $input disconnect
+    $input connect [lindex $nets $rung]
   }
   puts "Group balancing round $round: $added buffers"
-  if {!$added} {
-    break
+  if {!$added && $round > 0} {
+    set moved 0
+    dict for {root mean} $means {
+      if {$root ne "NULL" && $target - $mean > 14} {
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
   }
 }
 cwl_report_arrivals "Clock tree after group balancing"

@@ -117,7 +117,11 @@ proc cwl_hold_loads {inst} {
 
 proc cwl_hold_group {source loads} {
   foreach load $loads {
-    if {$load ne "port" && [[$load getMTerm] getName] eq "SI"} {
+    if {$load eq "port"} {
+      continue
+    }
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "SI" || [string match scan_in* $pin]} {
       return "scan shift"
     }
   }
