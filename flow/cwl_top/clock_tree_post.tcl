@@ -84,7 +84,7 @@ set ::cwl_delay_count 0
 cwl_report_arrivals "Clock tree as built"
 
 # Size the clock drivers by load: a gate or buffer whose pins see more than
-# 45 ps of estimated slew at WC goes up a size. Routed leaf nets came out
+# 38 ps of estimated slew at WC goes up a size. Routed leaf nets came out
 # up to 1.5 times the estimate's capacitance, and sign-off holds clock pins
 # to 60 ps at TT.
 set sizes {
@@ -115,7 +115,7 @@ for {set round 0} {$round < 4} {incr round} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst > 45} {
+    if {$worst > 38} {
       $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
       incr resized
     }

@@ -43,14 +43,20 @@ export CWL_GATHER_VIEWS CWL_LANE_VIEWS
 export PRE_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
 
-# Repair. The first routed top read hold at sign-off up to 2.6 ps below the
-# route stage's estimate where both ends shared a leaf, and more only where
-# the clock estimate erred (runs/top_clock_tree_second.rst).
-export HOLD_SLACK_MARGIN = 10
+# Keep the tree builder's leaf clusters within 20 um. With its default of
+# 50 um, a leaf in the channel between the lane rows reached a flop 65 um
+# away and routed at 83 ps of slew at SS, where the estimate had 41 ps.
+export CWL_CTS_ARGS = -sink_clustering_max_diameter 20
+
+# Hold margin from the route stage's estimate against sign-off, endpoint by
+# endpoint, on the first routed top with its own trunk: 8 ps covered the
+# 99th percentile of every kind of path (derived in the second top clock
+# tree record).
+export HOLD_SLACK_MARGIN = 8
 
 # Nets from the middle channel to the east strip detour around the lanes,
-# and their routed slew came out 1.4 times the route stage's estimate
-# (runs/top_data_slew.rst), so repair aims 35% under the limit.
+# and their routed slew came out 1.4 times the route stage's estimate, so
+# repair aims 35% under the limit (derived in the top data slew record).
 export SLEW_MARGIN = 35
 
 # Final report: M8 and M9 carry the supply straps, and the platform gives
