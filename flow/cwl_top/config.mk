@@ -36,10 +36,28 @@ export PDN_TCL = $(CWL_TOP_FLOW)/pdn.tcl
 # Placement of the top's own cells in the strips and channels
 export PLACE_DENSITY = 0.60
 
-# Clock tree: partition branches of the top's own, balanced against the
+# Clock tree: a trunk of the top's own down the channels, the tree builder
+# under its taps, then leaves and partition branches balanced against the
 # partitions' insertion delays
 export CWL_GATHER_VIEWS CWL_LANE_VIEWS
+export PRE_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
+
+# Keep the tree builder's leaf clusters within 20 um. With its default of
+# 50 um, a leaf in the channel between the lane rows reached a flop 65 um
+# away and routed at 83 ps of slew at SS, where the estimate had 41 ps.
+export CWL_CTS_ARGS = -sink_clustering_max_diameter 20
+
+# Hold margin from the route stage's estimate against sign-off, endpoint by
+# endpoint, on the first routed top with its own trunk: 8 ps covered the
+# 99th percentile of every kind of path (derived in the second top clock
+# tree record).
+export HOLD_SLACK_MARGIN = 8
+
+# Nets from the middle channel to the east strip detour around the lanes,
+# and their routed slew came out 1.4 times the route stage's estimate, so
+# repair aims 35% under the limit (derived in the top data slew record).
+export SLEW_MARGIN = 35
 
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance
