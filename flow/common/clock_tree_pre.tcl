@@ -23,3 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Took [llength $::cwl_macro_clock_pins] macro clock pins off the clock"
+
+# Give distant groups of a clock gate's flops a gate of their own, before
+# the tree builder lays out the gated trees
+source $::env(CWL_FLOW)/common/clock_gates.tcl
+cwl_split_clock_gates
