@@ -87,6 +87,17 @@ proc cwl_snake {flops column_width} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Order the flops of one band along the snake, one clock net after another
+# in the order that the snake reaches them. A chain that hops between gated
+# trees at every flop needs hold buffers for the skew between the trees.
+proc cwl_scan_order {flops column_width} {
+  set nets [dict create]
+  foreach flop [cwl_snake $flops $column_width] {
+    dict lappend nets [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  return [concat {*}[dict values $nets]]
+}
+
 # Split the scan flops into horizontal bands of equal count, one chain each,
 # and stitch every chain from scan_in[k] to scan_out[k]
 proc cwl_scan_stitch {} {
@@ -104,7 +115,7 @@ proc cwl_scan_stitch {} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set members [cwl_snake [lrange $flops $first $last] [expr {5 * $dbu}]]
+    set members [cwl_scan_order [lrange $flops $first $last] [expr {5 * $dbu}]]
 
     # Keep a synchronizer's first stage off the end
     set end [lindex $members end]
