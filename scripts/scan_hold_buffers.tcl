@@ -1,0 +1,80 @@
+# Hold buffers on the scan chains
+
+proc fail {text} {
+  puts "scan_hold: FAIL $text"
+  exit 1
+}
+
+if {![info exists ::env(SCAN_DB)] || ![file readable $::env(SCAN_DB)]} {
+  fail "SCAN_DB does not name a readable database"
+}
+read_db $::env(SCAN_DB)
+set block [ord::get_db_block]
+set chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 8}]
+puts "scan_hold: [$block getName] from $::env(SCAN_DB), $chains chains"
+
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return "NULL"
+}
+
+# Walk each chain from scan_out back to scan_in. Every cell between two
+# scan flops must be a buffer or an inverter; hold buffers are the ones that
+# repair named hold*.
+set total 0
+puts [format "%-6s %6s %6s %6s %6s" chain flops hold other worst]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    fail "scan_out\[$chain\] is missing or open"
+  }
+  set net [$port getNet]
+  set flops 0
+  set hold 0
+  set other 0
+  set link 0
+  set worst 0
+  while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      fail "chain $chain stops at net [$net getName] before scan_in\[$chain\]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      incr flops
+      set worst [expr {max($worst, $link)}]
+      set link 0
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[string match hold* [$inst getName]]} {
+        incr hold
+        incr link
+      } else {
+        incr other
+      }
+      set net "NULL"
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+          set net [$pin getNet]
+        }
+      }
+    } else {
+      fail "chain $chain passes through [$inst getName] ($master)"
+    }
+    if {$net eq "NULL"} {
+      fail "chain $chain is open at [$inst getName]"
+    }
+  }
+  if {$flops == 0} {
+    fail "chain $chain holds no scan flop"
+  }
+  set worst [expr {max($worst, $link)}]
+  puts [format "%-6d %6d %6d %6d %6d" $chain $flops $hold $other $worst]
+  incr total $hold
+}
+puts "scan_hold: $total hold buffers on $chains chains"
