@@ -22,11 +22,35 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# Find the clock gate above a flop, through the tree's buffers and inverters
+proc gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net "NULL"
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return ""
+}
+
 # Walk each chain from scan_out back to scan_in. Every cell between two
 # scan flops must be a buffer or an inverter; hold buffers are the ones that
-# repair named hold*.
+# repair named hold*. A link between flops under different clock gates (or
+# one gated and one not) counts as crossing.
 set total 0
-puts [format "%-6s %6s %6s %6s %6s" chain flops hold other worst]
+set total_crossing 0
+puts [format "%-6s %6s %6s %6s %6s %9s %9s" chain flops hold other worst crossing on_those]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -38,6 +62,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set other 0
   set link 0
   set worst 0
+  set next "NULL"
+  set crossing 0
+  set crossing_hold 0
   while {[llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -48,6 +75,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[string match SDFH* $master]} {
       incr flops
       set worst [expr {max($worst, $link)}]
+      if {$next ne "NULL" && [gate_of $inst] ne [gate_of $next]} {
+        incr crossing
+        incr crossing_hold $link
+      }
+      set next $inst
       set link 0
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
@@ -74,7 +106,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     fail "chain $chain holds no scan flop"
   }
   set worst [expr {max($worst, $link)}]
-  puts [format "%-6d %6d %6d %6d %6d" $chain $flops $hold $other $worst]
+  puts [format "%-6d %6d %6d %6d %6d %9d %9d" $chain $flops $hold $other $worst $crossing $crossing_hold]
   incr total $hold
+  incr total_crossing $crossing
 }
-puts "scan_hold: $total hold buffers on $chains chains"
+puts "scan_hold: $total hold buffers on $chains chains, $total_crossing links crossing clock gates"
