@@ -13,7 +13,8 @@ foreach name {SLEW_DB SLEW_SDC SLEW_LIBS} {
 set limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 60}]
 
 # Read the typical libraries of every Vt, then the macros' own
-set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform $flow_home/platforms/asap7
 foreach vt {RVT LVT SLVT} {
   foreach group {AO_%s_TT_nldm_211120.lib.gz INVBUF_%s_TT_nldm_220122.lib.gz OA_%s_TT_nldm_211120.lib.gz
                  SEQ_%s_TT_nldm_220123.lib SIMPLE_%s_TT_nldm_211120.lib.gz} {
