@@ -290,10 +290,22 @@ tree buffers near their loads where the H-tree puts them over the SRAMs,
 and hold the clock gates' tree to the register tree's latency as the top's
 hook does.
 
+Equivalence, netlist structure and the gate-level simulation pass on this
+database (``signoff run signoff/cwl_gather.toml --only equiv,structure`` and
+``--only gatesim``), so the copies of the gates are accepted as the same
+clock and enable as their originals:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 17 s
+   PASS  gatesim      24 of 24 items passed, 66 s
+
 Not run
 -------
 
-Sign-off's other checks (equivalence, gate-level simulation, structure and
-the layout checks) were not run on this database, so no check has yet seen
-a netlist in which one gate's flops are spread over several copies of it.
-The top was not rerun.
+The remaining sign-off checks (bench, coverage, mutants, crossings, rtl and
+the layout checks) were not run on this database, and the top was not rerun.
+The CTS-stage estimates did not foresee the setup miss: they put the return
+gate's clock 10 ps later than before, where the extracted result has it
+24 ps earlier.

@@ -33,8 +33,8 @@ proc cwl_near_groups {points limit} {
 # apart, giving each group after the largest a gate of its own on the same
 # clock, enable and test nets, placed amid its loads. The tree builder lays
 # a gated tree over the bounding box of all its sinks, so a few flops far
-# from the rest (a FIFO entry's address bits beside the bank decoder)
-# stretched the tree and left its leaf buffers far from their flops.
+# from the rest (a FIFO entry's address bits beside the bank logic) stretch
+# the tree and leave its leaf buffers far from their flops.
 proc cwl_split_clock_gates {{distance 20}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
