@@ -50,7 +50,7 @@ Fix
 ``cwl_split_clock_gates`` (``flow/common/clock_gates.tcl``), called from
 ``flow/common/clock_tree_pre.tcl`` before the tree is built, groups the loads
 of every clock gate so that each group lies more than 20 um from any other
-(grouping at 15 to 25 um gives the same groups here). Every group after the
+(15 um gives the same groups here, 25 um one fewer). Every group after the
 largest gets a copy of the gate, on the same CLK, ENA and SE nets, placed at
 the group's centre. The tree builder then builds one compact tree a gate. In
 the gather 18 gates are split into 42, with 4 to 6 flops behind each copy.
@@ -63,7 +63,7 @@ slows would wait for the repair after global routing.
 The tree builder moves every clock gate to the root of its tree, so the fill
 FIFO entry gate went from its enable logic (an AND3x1 at x 93 um) to x 9 um.
 The longer enable nets broke the 320 ps slew limit of the slow corner on
-three gates (325.7 ps) in a first run without further change, since
+three gates (up to 325.7 ps) in a first run without further change, since
 ``repair_timing`` does not repair slew. The repair after the tree
 (``flow/common/clock_tree_repair.tcl``) therefore runs ``repair_design``
 ahead of ``repair_timing``:
@@ -265,30 +265,34 @@ that the second route passed:
      - 311 ps
      - 294 ps
 
-All three come from the register tree and the balance between trees, which
-the copies of the gates disturb, and not from the gated trees themselves:
+The setup and port skew misses come from the balance between the clock
+trees and from the register tree, not from the gated trees themselves:
 
 - The failing setup paths run from the bank 2 and bank 3 SRAMs to the return
-  path registers. The SRAM clock now arrives at 344.0 ps instead of
-  334.1 ps at SS, and the return gate's tree at its registers 24 ps earlier.
-  The SRAMs' clock buffers hang on ``clknet_4_6__leaf_clk_regs``, whose
-  driver sits 40 to 90 um west of its loads (an H-tree point over the SRAM
-  columns). The 24 copies are new sinks of the register tree, which raised
-  that net's loads from 13 to 15 and the slew at the SRAM buffers from
-  119 ps to 152 ps. The clock gates, copies included, form one tree that
-  the tree builder balances on its own, and its balance moved.
+  path registers. At SS the return gate's clock reaches its registers 25 ps
+  earlier than before (312.7 ps against 338.1 ps) and the SRAM clock 10 ps
+  later (344.0 ps against 334.1 ps). The clock gates form a tree of their
+  own, which the tree builder balances against the register tree only
+  coarsely. The copies raised its sinks from 28 to 52 (13 clusters instead
+  of 7), and its latency moved.
+- The SRAMs' clock buffers hang on ``clknet_4_6__leaf_clk_regs``, whose
+  driver sits 40 to 90 um west of its loads, an H-tree point over the SRAM
+  columns, in both runs. The register tree has the same 1,295 sinks, but
+  the new scan order moves cells in the repair and legalization after
+  stitching, so its clusters differ. That net now has 14 loads instead of
+  12, and the slew at the SRAM buffers rose from 119 ps to 152 ps.
 - The port skew miss is one flop, ``u_request_buffer.input_data[116]``,
-  which the register tree's clustering puts on a leaf 34 um away. Before
-  the change it had the same kind of leaf (33 um) and was already the
-  latest port register (341.6 ps), and now it reads 358.6 ps with 55.6 ps
-  of slew. The request buffer's and scheduler's copies sit 1 to 3 um from
-  it.
-- The output miss is 0.06 ps on a path that does not touch a clock gate.
+  which the register tree's clustering puts on a leaf 34 um away in both
+  runs. It was already late (341.6 ps against a mean of 311 ps) and now
+  reads 358.6 ps, with 55.6 ps of slew, the partition's worst.
 
-The next step is on the register tree rather than on the gates: keep the
-tree buffers near their loads where the H-tree puts them over the SRAMs,
-and hold the clock gates' tree to the register tree's latency as the top's
-hook does.
+The output miss, 0.06 ps on ``fwd_query_data[75]``, was not analysed
+further.
+
+The next step is on the trees rather than on the gates: hold the clock
+gates' tree to the register tree's latency, as the top's hook does, and keep
+the register tree's buffers near their loads where the H-tree puts them over
+the SRAMs.
 
 Equivalence, netlist structure and the gate-level simulation pass on this
 database (``signoff run signoff/cwl_gather.toml --only equiv,structure`` and

@@ -5,7 +5,7 @@ After the clock-tree stage the gather's eight chains carried 3,386 hold
 buffers, 97 to 572 a chain, out of 5,475 that the stage's hold repair
 inserted. The chains were stitched by place alone: eight bands of equal
 count, each snaked west to east in 5 um columns. Such an order hops between
-clock trees at almost every other flop, because the flops of the fill FIFO
+clock trees at more than half of its links, because the flops of the fill FIFO
 entries, the request buffer, the scheduler and the return paths sit side by
 side under 28 clock gates and the ungated tree.
 
@@ -25,8 +25,9 @@ margin on top. A link inside one leaf passes with a bare QN to SI wire.
 
 Of the 3,910 links between two flops, 2,197 crossed from one clock gate to
 another (or between a gated and the ungated tree) and carried 3,140 of the
-3,386 buffers, 1.4 a link. The 1,112 links inside one leaf carried 2, and
-the 601 links between two leaves of one gate carried 226. The scan-out end
+3,386 buffers, 1.4 a link. A query that also compared the flops' leaf nets
+found 2 buffers on the 1,112 links inside one leaf and 226 on the 601 links
+between two leaves of one gate. The scan-out end
 played no part: every chain ends on its ``BUFx2`` port buffer with no hold
 buffer ahead of it. The first link, from ``scan_in[k]`` with its input delay
 of 0, holds up to 5, before and after the fix.
@@ -37,7 +38,9 @@ Fix
 ``cwl_scan_order`` (``flow/common/scan.tcl``) keeps the bands and the snake,
 but stitches each band's flops net by net: the flops of one clock net in
 snake order, then the next net, in the order in which the snake first
-reaches each net. A chain thus leaves each gated tree once a band. The top
+reaches each net. A chain thus leaves each gated tree once a band, apart
+from the few flops that the clock gate split later moves to a copy of their
+gate. The top
 reverses the snake for its own flops, and the grouping follows whichever
 snake is in force. The band sizes, the ports and the rule that no
 synchronizer's first stage ends a chain are unchanged.
@@ -132,8 +135,8 @@ the clock gates as in ``gather_clock_gates.rst``). The counts are on
      - 154
 
 The 154 crossing links now carry 51 buffers. What is
-left sits mostly on the 1,413 links between two leaves of one tree (482
-buffers), since the leaves are not known when the chains are stitched after
+left sits mostly on the links between two leaves of one tree (1,413 links
+with 482 buffers, by the same query as above), since the leaves are not known when the chains are stitched after
 global placement. The whole partition's hold buffers fell from 5,475 to
 2,767, and setup at the clock-tree stage stayed met (+18.5 ps before,
 +19.4 ps after).
@@ -197,8 +200,8 @@ eight chains:
 The routed lane passes sign-off's clocks and timing checks with the new
 chains (setup +9.3 ps at SS, hold +16.8 ps at FF, clock slew 21.6 ps at TT,
 against +10.0 ps, +13.6 ps and 30.5 ps on its third route). The gather's
-sign-off results, which fail on setup and port skew for reasons in the
-register tree, are in ``gather_clock_gates.rst``.
+sign-off results, which fail on setup and port skew through the balance of
+the clock trees, are in ``gather_clock_gates.rst``.
 
 Not run
 -------
