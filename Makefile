@@ -15,7 +15,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Cells kept out of repair once the scan flops are in
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*
 
-orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# Each level's flow runs its own steps one at a time: under make -j the
+# stock flow would start the GDS merge before the final DEF is written.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES)

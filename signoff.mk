@@ -4,16 +4,19 @@ SIGNOFF_JOBS ?= 8
 FINAL = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.$(2)
 HANDOFF = $(CURDIR)/build/handoff
 
-.PHONY: signoff signoff-levels handoff handoff-cases level-checks scan-shift flat-timing
+SIGNOFF_STATUS = $(CURDIR)/build/signoff-status
+
+.PHONY: signoff judge-cwl_lane judge-cwl_gather judge-cwl_top handoff handoff-cases level-checks scan-shift flat-timing
 
 # Build every level to GDS, then judge each level, run the project's own
 # checks and write the hand-off views. Every step runs even when one before
-# it fails, and the target fails at the end if any did.
-signoff: final-cwl_lane final-cwl_gather final-cwl_top
+# it fails, and the target fails at the end if any did. Under make -j2 the
+# partitions build side by side and are judged while the top builds.
+signoff: judge-cwl_top
 	status=0; \
 	for level in cwl_lane cwl_gather cwl_top; do \
-		echo "signoff: $$level"; \
-		signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+		echo "signoff: $$level exit $$(cat $(SIGNOFF_STATUS)/$$level)"; \
+		test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || status=1; \
 	done; \
 	$(MAKE) level-checks || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -22,6 +25,21 @@ signoff: final-cwl_lane final-cwl_gather final-cwl_top
 	$(MAKE) handoff || status=1; \
 	echo "signoff: exit $$status"; \
 	exit $$status
+
+# Judge one level and keep its exit status. The runs go one after another,
+# since each records its figures in runs/signoff.csv and the top's levels
+# check reads the partitions' verdicts.
+judge = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); \
+	signoff run signoff/$(1).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/$(1)
+
+judge-cwl_lane: final-cwl_lane
+	$(call judge,cwl_lane)
+
+judge-cwl_gather: final-cwl_gather judge-cwl_lane
+	$(call judge,cwl_gather)
+
+judge-cwl_top: final-cwl_top judge-cwl_gather
+	$(call judge,cwl_top)
 
 # Hold the placed levels to the floorplan targets, and the routed levels to
 # the floorplan, scan and Vt targets
