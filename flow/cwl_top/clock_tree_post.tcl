@@ -83,6 +83,62 @@ proc cwl_report_arrivals {label} {
 set ::cwl_delay_count 0
 cwl_report_arrivals "Clock tree as built"
 
+# Split the long leaves. The tree builder drew leaf nets up to 81 um long
+# in the channel between the lane rows, which routed far slower than their
+# estimate: 83 ps of clock slew at the far flops. Flops more than 25 um from
+# their leaf buffer go to a sibling buffer beside them, fed from the leaf's
+# own input.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf [cwl_driver $net]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 25 * $dbu} {
+      continue
+    }
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 20 * $dbu} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    } else {
+      lset groups $found 1 [concat [lindex $groups $found 1] [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group seed iterms
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set split_net [cwl_clock_net clk_split_$split]
+    cwl_add_buffer [$leaf getMaster] clkbuf_split_$split $x $y [[$leaf findITerm A] getNet] $split_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    incr split
+  }
+}
+puts "Long leaves: $split sibling buffers"
+cwl_report_arrivals "Clock tree after splitting long leaves"
+
 # Size the clock drivers by load: a gate or buffer whose pins see more than
 # 38 ps of estimated slew at WC goes up a size. Routed leaf nets came out
 # up to 1.5 times the estimate's capacitance, and sign-off holds clock pins

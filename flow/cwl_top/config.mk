@@ -55,9 +55,10 @@ export CWL_CTS_ARGS = -sink_clustering_max_diameter 20
 export HOLD_SLACK_MARGIN = 8
 
 # Nets from the middle channel to the east strip detour around the lanes,
-# and their routed slew came out 1.4 times the route stage's estimate, so
-# repair aims 35% under the limit (derived in the top data slew record).
-export SLEW_MARGIN = 35
+# and their routed slew came out up to 1.69 times the route stage's
+# estimate, so repair aims 45% under the limit (derived in the top data
+# slew record).
+export SLEW_MARGIN = 45
 
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance
