@@ -26,3 +26,9 @@ lane_route_third,cwl_lane,signoff,10.0,0.0,13.6,0,0,1852.4,60.1,29.4,13747,b7537
 gather_route_second,cwl_gather,signoff,9.5,0.0,5.5,0,0,4281.7,53.9,11.1,34096,b75376c
 top_route_first,cwl_top,signoff,24.8,0.0,2.9,0,0,3051.0,77.3,6.6,21935,c2942f9
 top_route_strip_blockages,cwl_top,place,,,,,,,,,,8626e4e-dirty
+top_cts_trunk_chains,cwl_top,cts,22.0,0.0,10.0,,,,,,,6d049f9
+top_route_trunk_chains,cwl_top,signoff,35.9,0.0,2.3,0,0,,,,,6d049f9
+top_cts_trunk_ladders,cwl_top,cts,26.7,0.0,8.0,,,,,,,798d76b
+top_route_trunk_ladders,cwl_top,signoff,27.3,0.0,-8.6,0,0,,,,,798d76b
+top_cts_trunk_split,cwl_top,cts,25.5,0.0,8.0,,,,,,,3280771
+top_route_trunk_split,cwl_top,signoff,35.8,0.0,3.1,0,0,,,,,3280771
