@@ -26,7 +26,6 @@ lane_route_third,cwl_lane,signoff,10.0,0.0,13.6,0,0,1852.4,60.1,29.4,13747,b7537
 gather_route_second,cwl_gather,signoff,9.5,0.0,5.5,0,0,4281.7,53.9,11.1,34096,b75376c
 top_route_first,cwl_top,signoff,24.8,0.0,2.9,0,0,3051.0,77.3,6.6,21935,c2942f9
 top_route_strip_blockages,cwl_top,place,,,,,,,,,,8626e4e-dirty
-<<<<<<< HEAD
 top_power_grid,cwl_top,final,26.7,0.0,7.6,0,0,3056.4,77.3,6.6,21974,0f3a0ec
 gather_cts_before_gate_split,cwl_gather,cts,18.5,0.0,14.3,,,4402.6,53.8,10.9,33568,e256c85
 gather_cts_gate_split_scan_order,cwl_gather,cts,19.4,0.0,15.9,,,4239.6,53.2,12.2,31001,f897916
@@ -34,11 +33,9 @@ lane_cts_before_scan_order,cwl_lane,cts,-2.0,-2.0,18.8,,,1854.8,59.7,26.9,13621,
 lane_cts_scan_order,cwl_lane,cts,-2.5,-4.8,19.7,,,1858.1,59.7,27.0,13653,f897916
 gather_route_third,cwl_gather,signoff,-13.9,-117.9,1.1,0,0,4286.1,53.4,13.0,31564,f897916
 lane_route_fourth,cwl_lane,signoff,9.3,0.0,16.8,0,0,1874.7,60.2,30.3,13782,f897916
-=======
 top_cts_trunk_chains,cwl_top,cts,22.0,0.0,10.0,,,,,,,6d049f9
 top_route_trunk_chains,cwl_top,signoff,35.9,0.0,2.3,0,0,,,,,6d049f9
 top_cts_trunk_ladders,cwl_top,cts,26.7,0.0,8.0,,,,,,,798d76b
 top_route_trunk_ladders,cwl_top,signoff,27.3,0.0,-8.6,0,0,,,,,798d76b
 top_cts_trunk_split,cwl_top,cts,25.5,0.0,8.0,,,,,,,3280771
 top_route_trunk_split,cwl_top,signoff,35.8,0.0,3.1,0,0,,,,,3280771
->>>>>>> h-topclock
