@@ -102,14 +102,16 @@ Clock
 -----
 
 ``clk`` enters on M5 at the north edge, where the top's clock root sits in
-the channel east of the gather. The top builds one register tree, delays
-the trees behind its clock gates to the latest of them, and feeds the clock
-pin of each partition from a root buffer of its own beside ``clk``. Each
+the channel east of the gather. The top drives a trunk of its own from ``clk``
+down the west channel to a hub where the channels cross, hangs the
+register clusters and clock gates on it, balances their trees to the
+latest of them, and feeds the clock pin of each partition from a root
+buffer of its own beside ``clk``. Each
 partition branch is delayed until the partition's registers see the clock
 when the top's registers do. Every register is clocked at the rising edge.
 
 The clock arrival at the port registers, measured by the flat timing of
-commit c2942f9 (midway between early and late), is:
+the release build (commit 9a5bd28, midway between early and late), is:
 
 .. list-table::
    :header-rows: 1
@@ -122,19 +124,18 @@ commit c2942f9 (midway between early and late), is:
      - FF range (ps)
    * - Top's own, at the window port and the partition pins
      - 894
-     - 349.7
-     - 342.6 to 409.7
-     - 210.0
-     - 205.5 to 266.7
+     - 433.0
+     - 412.6 to 483.6
+     - 263.4
+     - 250.6 to 288.3
    * - ``u_gather``, query and fill inputs among them
-     - 881
-     - 385.0
-     - 351.6 to 419.1
-     - 226.1
-     - 207.6 to 258.0
+     - 886
+     - 450.5
+     - 410.8 to 471.6
+     - 263.2
+     - 235.3 to 285.6
 
-The top's sign-off run of the same layout gives a mean of 359.4 ps at SS
-for its port registers. No figure exists at TT.
+No figure exists at TT.
 
 You balance your clock to the reference edge. The registers on your side of
 the query, fill and window ports should see ``clk`` one port-register
@@ -392,10 +393,11 @@ your library.
 Handover note
 -------------
 
-The engine is **not signed off**. Every level has been routed to GDS and
-judged by a full ``signoff run --record`` in both modes. The lane gives
-SIGNOFF PASS. The gather partition and the top give SIGNOFF FAIL, and every
-miss stands in ``signoff/pending``:
+Release 1.0 (tag ``v1.0``) is **not signed off**. It was built by one
+``make signoff`` from a clean checkout of commit 9a5bd28
+(``runs/release_1_0.rst``), which gave SIGNOFF PASS for the lane and
+SIGNOFF OPEN for the top, whose only open check follows the gather. The
+misses stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -404,62 +406,50 @@ miss stands in ``signoff/pending``:
    * - Miss
      - Figure against limit
      - Cause
-   * - Model, steady pan of one slot
-     - 12.00 cycles per query against 11.0 (model ``rates``, commit
-       c669bc0)
-     - Three rows of every level in one bank
-   * - ``cwl_gather`` clock slew at TT
-     - 72.0 ps against 60 on 33 of 3,918 clock pins
-     - Gated tree of fill FIFO entry 0 behind an ``ICGx1``
-   * - ``cwl_top`` clock slew at TT
-     - 73.9 ps against 60 on 5 of 4,012 clock pins
-     - Gated tree of the window merge (lane 0 buffer, entry 3)
-   * - ``cwl_top`` port skew
-     - 45.9 ps (SS), 47.0 ps (TT), 47.7 ps (FF) against 44.4 ps, one of 893
-       port registers (``u_query_unit.input_data[54]``)
-     - Leaves of the register tree spread from 370 to 451 ps
-   * - ``cwl_top`` data slew at SS
-     - 0.361 ns against 0.32 ns on 8 window merge data pins
-     - Left by repair after routing
-   * - ``cwl_top`` static IR drop
-     - VDD 2.98%, VSS 2.48% against 1.8%
-     - Cells in the strip north of the gather far from a strap, lanes' supply
-       pins under M7 straps 10.8 um apart
+   * - ``cwl_gather`` setup at SS
+     - -14.6 ps on 18 fill ingress endpoints (``fill_data`` inputs)
+     - Budget revision 1 raised the fill input delay from 505 to 525 ps;
+       flat timing meets the crossing at +7.5 ps
    * - ``cwl_top`` levels
      - the gather's own run is FAIL
-     - Follows from the gather's clock slew
+     - Follows from the gather's setup miss
+   * - Model, steady pan of one slot
+     - 12.00 cycles per query against 11.0 (model ``rates``)
+     - Three rows of every level in one bank (DR9)
 
-The figures below come from the full sign-off runs of the lane's third
-route and the gather's second route (both on the working tree of commit
-b75376c), and of the top's first route (commit c2942f9). Every timing figure
-of the gather and the lane includes paths to and from the SRAMs and
-register files, which have typical-only views with a 10% derate, and the
-top times the partitions by their abstracts. Those figures are estimates.
+Every timing figure of the gather and the lane includes paths to and from
+the SRAMs and register files, which have typical-only views with a 10%
+derate, and the top's sign-off times the partitions by their abstracts.
+Those figures are estimates, as is the flat timing through the memories.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure
+   * - Figure (release build)
      - ``cwl_lane``
      - ``cwl_gather``
      - ``cwl_top``
    * - Setup slack at SS (estimate)
-     - +10.0 ps
-     - +9.5 ps
-     - +24.8 ps
+     - +9.3 ps
+     - -14.6 ps (miss)
+     - +32.2 ps
    * - Hold slack at FF (estimate)
-     - +13.6 ps
-     - +5.5 ps
-     - +2.9 ps
+     - +16.8 ps
+     - +13.8 ps
+     - +2.7 ps
    * - Clock slew at TT, at most 60 ps
-     - 30.5 ps
-     - 72.0 ps (miss)
-     - 73.9 ps (miss)
+     - 21.6 ps
+     - 37.3 ps
+     - 31.9 ps
    * - Port-register skew, at most 44.4 ps
-     - 13.2 ps
-     - 36.7 ps
-     - 47.7 ps (miss)
+     - 17.4 ps
+     - 31.6 ps
+     - 38.5 ps
+   * - Static IR drop (top 1.8%, partitions 1.2%)
+     - 0.52%
+     - 0.94%
+     - 0.94%
    * - Bench, sustained rate, at most 11.0 cycles
      - 10.06
      - 10.06
@@ -468,55 +458,33 @@ top times the partitions by their abstracts. Those figures are estimates.
      - 26
      - 26
      - 26
-   * - Gate-level bench runs
-     - 24 of 24
-     - 24 of 24
-     - 24 of 24
-   * - SLVT share, at most 32% (floorplan check, routed)
-     - 29.4%
-     - 11.1%
-     - 6.6%
+   * - SLVT share, at most 32% (routed)
+     - 30.3%
+     - 14.9%
+     - 8.7%
 
-The same runs passed equivalence, coverage, mutants, crossings, routing
-and DRC, with no marker outside the classes that stock blocks also break.
-LVS traces the metal, since the kit has no LVS deck, and the top takes the
-partitions by their pins. The lane's second-route run lists the antenna
-check as not applicable.
+The same runs passed equivalence, gate-level simulation, coverage,
+mutants, crossings, routing, IR drop and DRC, with no marker outside the
+classes that stock blocks also break. LVS traces the metal, since the kit
+has no LVS deck, and the top takes the partitions by their pins.
 
-The project's own checks were run as follows:
+The project's own checks in the release build:
 
-- Flat timing (``scripts/flat_timing.py``) on the routed levels of commit
-  c2942f9 met timing in both modes: setup +10.0 ps at SS and hold +2.9 ps
-  at FF in ``func``, setup +339.2 ps and hold +2.9 ps in ``scan``. Paths
-  through the memories in it are estimates. Every crossing had at least
-  57 ps of setup and 13.9 ps of hold slack, and the budgets were kept. Their
-  one revision has not been recorded yet.
-- The scan shift simulation (``tests/scan/run_scan.sh``) on the final
-  netlists of the routed levels showed every chain shifting, with the
-  lengths given under Scan. It has no run record of its own.
-- The four-state reset check (``tests/xcheck/run_xcheck.sh``) passed on the
-  RTL of commit c669bc0.
-- The floorplan check reported a placed utilization of 51.9% in the gather
-  and 57.0% in the lane, from starting values of 50% and 54%, and the
-  channels and SLVT shares above on the routed levels.
-- ``make ci`` took 23 minutes from an empty build folder on commit c5ff7af.
+- Flat timing met in both modes, setup +6.7 ps at SS and hold +2.7 ps at FF,
+  and every bad input stopped it. Port slack of every instance before and
+  after the one budget revision is in ``runs/budget_revision.rst``.
+- The floorplan, scan and Vt check passed on the placed and routed levels.
+- The four-state reset check passed.
+- ``make handoff`` wrote every view, and its SDC and LEF checks passed and
+  failed on each bad case.
+- The scan shift simulation passed for the lane and the gather, and stopped
+  at the top for want of a model of the ``ICGx2`` that the top's clock tree
+  now uses. With the model added (commit 6d028d9) every chain of the
+  release netlists shifted and every broken netlist failed.
 
-Not run:
+Not run or not closed:
 
-- ``make signoff`` in one piece from a clean checkout. Its stages have been
-  run one by one.
-- ``make handoff``. No record shows the hand-off folder written.
-- The ECO that upsizes the clock gates and leaf buffers of the gated trees
-  over 55 ps, planned for both clock slew misses.
-- A fix of the top's IR drop. A trial that kept cells out of the strips
-  above and below the partitions stopped at placement and was taken back,
-  and the halved M7 pitch has not been tried.
-- Leaf-level balancing of the top's register tree, for the port skew.
-- Timing with memory views at SS and FF, which the kit does not provide,
-  and test pattern generation for the scan chains.
-
-Four mutants survive the routed sign-off runs and are listed as bench
-weaknesses in :doc:`../runs/mutants`. In the lane they remove the reset of
-the reorder memory's ``read_pending`` and ``written_valid`` flags. At the
-top, one holds the gather's level 1 read request high and one holds a
-lane's ``written_valid`` high.
+- The gather's fill-input setup miss has no fix in this release; the budget
+  revision is the specification's only one.
+- ``signoff run --release``: its verdict lines are in
+  ``runs/release_1_0.rst``.

@@ -73,3 +73,56 @@ Worst port slack of each instance in the flat run before the revision
      - 466.1 (``scan_out[0]``)
      - 36.7 (``row_credit``)
      - 39.9 (``row_data[63]``)
+
+Port slack after the revision
+-----------------------------
+
+The release build (``make -j2 NUM_CORES=7 signoff`` on a clean checkout,
+``runs/release_1_0.rst``) re-closed the lane and the gather partition with
+revision 1, rebuilt the top on their views and ran flat timing again with
+every level's SPEF. The whole design met timing flat (setup +6.7 ps at SS,
+hold +2.7 ps at FF, both modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Inputs, setup
+     - Outputs, setup
+     - Inputs, hold
+     - Outputs, hold
+   * - ``u_gather``
+     - 7.5 (``fill_data[84]``)
+     - 127.8 (``fill_ready``)
+     - 33.4 (``scan_in[7]``)
+     - 39.6 (``ret0_data[99]``)
+   * - ``u_lane0``
+     - 351.9 (``scan_in[7]``)
+     - 295.8 (``scan_out[0]``)
+     - 39.6 (``ret_data[99]``)
+     - 10.9 (``row_data[112]``)
+   * - ``u_lane1``
+     - 295.8 (``scan_in[0]``)
+     - 393.4 (``scan_out[3]``)
+     - 56.7 (``ret_data[101]``)
+     - 16.2 (``row_data[67]``)
+   * - ``u_lane2``
+     - 293.6 (``ret_data[84]``)
+     - 305.1 (``scan_out[3]``)
+     - 53.5 (``scan_in[4]``)
+     - 14.9 (``row_data[29]``)
+   * - ``u_lane3``
+     - 279.0 (``ret_data[76]``)
+     - 459.7 (``scan_out[0]``)
+     - 94.5 (``row_credit``)
+     - 22.4 (``scan_out[4]``)
+
+The lanes kept their port slack within a few ps of the first run, and the
+gather's forwarded query, which was the tightest hold crossing at 13.9 ps,
+is no longer among the worst. The fill inputs lost what the revision took
+from them: the gather's own sign-off misses setup by 14.6 ps on 18 fill
+ingress endpoints against the revised 525 ps, while the same crossing meets
+at +7.5 ps flat. The 45 ps margin was therefore too large on the top's
+side of the fill port, and the gather's share there is the open item
+(``signoff/pending``). A second revision is not made, since the
+specification allows exactly one.

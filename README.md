@@ -11,12 +11,15 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-The design is **not signed off**. Every level has been routed to GDS and
-judged by a full `signoff run` in both modes (`runs/signoff.csv`). The lane
-gives SIGNOFF PASS. The gather partition fails only the clock slew limit at
-the typical corner, and the top fails clock slew, port skew at one register,
-data slew on eight pins and IR drop. Every miss stands in `signoff/pending`
-with its figure and cause, and the records in `runs/` say what was run.
+**Release 1.0 is not signed off.** One `make signoff` from a clean
+checkout (commit 9a5bd28, `runs/release_1_0.rst`) gave SIGNOFF PASS for
+the lane and SIGNOFF OPEN for the top, whose only open check is the levels
+check that follows the gather partition. The gather partition misses setup
+by 14.6 ps at SS on its fill inputs, against the fill budget of revision 1
+(`runs/budget_revision.rst`); the same crossing meets at +7.5 ps in flat
+timing. Flat timing is met in both modes, the bench shows the rate and the
+latency bound, and every miss stands in `signoff/pending` with its figure
+and cause.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -26,29 +29,31 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures from routed levels come from the full sign-off runs of the
-commits named: the lane's third route and the gather's second route (working
-tree of b75376c), and the top's first route (c2942f9). Paths that touch the
-SRAMs and register files rest on their typical-only views and are estimates.
+Every figure comes from the release build of commit 9a5bd28 (`make -j2
+NUM_CORES=7 signoff`, `runs/release_1_0.rst`) unless its source says
+otherwise. Paths that touch the SRAMs and register files rest on their
+typical-only views, and the top's own sign-off times the partitions by
+their abstracts, so those figures are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +10.0 ps, gather +9.5 ps, top +24.8 ps; flat +10.0 ps | `signoff run`; `runs/flat_timing.rst` |
-| Hold at FF, routed and extracted | met | lane +13.6 ps, gather +5.5 ps, top +2.9 ps; flat +2.9 ps | `signoff run`; `runs/flat_timing.rst` |
-| Clock slew at TT | at most 60 ps | lane 30.5, gather 72.0 (miss), top 73.9 (miss) | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 13.2, gather 36.7, top 47.7 (miss) | `signoff run` |
-| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; placed 51.9% and 57.0% | `flow/*/floorplan.mk`, `scripts/check_floorplan.py` |
-| Channels between partitions | at most 12 um | 11.72, 11.89 and 11.93 um | `scripts/check_floorplan.py` on the routed top |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather -14.6 ps (miss, fill inputs), top +32.2 ps; flat +6.7 ps | `signoff run`; `scripts/flat_timing.py` |
+| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +13.8 ps, top +2.7 ps; flat +2.7 ps | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 37.3, top 31.9 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 31.6, top 38.5 | `signoff run` |
+| Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs) | `runs/budget_revision.rst` |
+| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.5% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
+| Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells per level | lane 29.4%, gather 11.1%, top 6.6% (routed) | `scripts/check_floorplan.py --routed` |
-| Static IR drop | top 1.8%, partitions 1.2% | lane 0.53%, gather 0.83%, top 2.98% (miss) | `signoff run` (ir) |
-| Power, workload | | lane 23.9 mW, gather 82.7 mW, top 185.2 mW in all | `signoff run` (power) |
-| Scan | eight chains per level, every chain shifts | lane 134 to 135 flops, gather 489 to 490, top 1,526 to 1,532 through all levels; every chain shifts | `tests/scan/run_scan.sh` |
+| SLVT share | at most 32% of cells per level | lane 30.3%, gather 14.9%, top 8.7% (routed) | `scripts/check_floorplan.py --routed` |
+| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.94%, top 0.94% | `signoff run` (ir) |
+| Power, workload | | lane 24.0 mW, gather 82.3 mW, top 184.8 mW in all | `signoff run` (power) |
+| Scan | eight chains per level, every chain shifts | lane 134 to 135 flops, gather 489 to 490, top 1,526 to 1,532 through all levels | `tests/scan/run_scan.sh` (top after the model fix, `runs/release_1_0.rst`) |
 | Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
-| Coverage | 90% of lines and branches | passed at every level | `signoff run` (coverage), in CI |
+| Coverage | 90% of lines and branches | 100% at every level | `signoff run` (coverage), in CI |
 
 ## Layout of the repository
 
@@ -90,15 +95,16 @@ checks, every level through placement with the floorplan check, and
 folder on commit c5ff7af.
 
 ```sh
-make signoff
+make -j2 NUM_CORES=7 signoff
 ```
 
 rebuilds every level from a clean checkout to GDS, runs the full
 `signoff run` at every level with `--record`, the floorplan, scan and Vt
 check on the placed and the routed levels, the scan shift simulation
-(`tests/scan/run_scan.sh`) and the flat timing (`scripts/flat_timing.py`),
+(`tests/scan/run_scan.sh`), the four-state reset check and the flat timing
+(`scripts/flat_timing.py`),
 and writes and checks the hand-off views (`make handoff`).
-It takes about three hours on 8 cores. Single stages run as
+With `-j2` the two partitions build side by side and are judged while the top builds; the release build took 2 hours on 15 cores. Single stages run as
 `make synth-cwl_lane`, `make route-cwl_gather`, `make final-cwl_top` and so
 on (see `flow/README.rst`). `build/` may be a link to a scratch folder; every
 result is rebuilt from the committed files, and a stage runs again only when
@@ -117,16 +123,14 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- The gather partition's and the top's gated clock trees exceed the 60 ps
-  clock slew limit at TT on 33 and 5 pins. An ECO that upsizes the clock
-  gates and leaf buffers is planned and has not been run.
-- The top's static IR drop is 2.98% (VDD) and 2.48% (VSS) against 1.8%. Cells
-  in the strip north of the gather lack a nearby strap, and the lanes' supply
-  pins are reached by M7 straps 10.8 um apart.
-- One port register of the top is up to 47.7 ps (FF) from the mean against 44.4 ps,
-  and eight window merge data pins exceed the 320 ps slew limit at SS.
+- The gather partition misses setup by 14.6 ps at SS on 18 fill ingress
+  endpoints. Budget revision 1 raised the fill input delay from 505 to
+  525 ps with a 45 ps margin for the top's side, and the flat run shows
+  the crossing met at +7.5 ps, so the gather's share on that port was cut
+  more than the top needed.
 - The top cannot pass its levels check while the gather fails.
 - A steady pan on one slot takes 12 cycles per query (DR9).
-- Bench weaknesses found by mutants are listed in `runs/mutants.rst`.
-- `make signoff` has been run stage by stage in this form, not yet in one
-  piece from a clean checkout.
+- Mutant survivors that the bench cannot reach are listed with their
+  reasons in `runs/mutants.rst`.
+- `signoff run --release` at every level is recorded in
+  `runs/release_1_0.rst`; the release is tagged `v1.0`.
