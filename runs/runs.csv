@@ -39,3 +39,6 @@ top_cts_trunk_ladders,cwl_top,cts,26.7,0.0,8.0,,,,,,,798d76b
 top_route_trunk_ladders,cwl_top,signoff,27.3,0.0,-8.6,0,0,,,,,798d76b
 top_cts_trunk_split,cwl_top,cts,25.5,0.0,8.0,,,,,,,3280771
 top_route_trunk_split,cwl_top,signoff,35.8,0.0,3.1,0,0,,,,,3280771
+release_1_0_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,9a5bd28
+release_1_0_gather,cwl_gather,signoff,-14.6,-108.0,13.8,0,0,4153.4,53.5,14.9,32178,9a5bd28
+release_1_0_top,cwl_top,signoff,32.2,0.0,2.7,0,0,2777.7,76.9,8.7,17282,9a5bd28
