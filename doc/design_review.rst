@@ -105,7 +105,9 @@ final netlists.
        instance, and the port-slack record (``runs/flat_timing.rst``).
      - closed by the flat timing of commit c2942f9, with 25.4 ps or more
        of hold slack at FF and 279.1 ps or more of setup slack at SS on
-       every lane port, budgets kept (:doc:`../runs/flat_timing`)
+       every lane port, and again after budget revision 1 by the release
+       build's flat timing, with 10.9 ps or more of hold and 279.0 ps or
+       more of setup on every lane port (:doc:`../runs/budget_revision`)
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each
