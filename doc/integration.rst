@@ -486,5 +486,6 @@ Not run or not closed:
 
 - The gather's fill-input setup miss has no fix in this release; the budget
   revision is the specification's only one.
-- ``signoff run --release``: its verdict lines are in
+- ``signoff run --release`` passes the lane and fails the gather (its
+  setup miss) and the top (its levels check); the verdict lines are in
   ``runs/release_1_0.rst``.

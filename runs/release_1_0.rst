@@ -97,3 +97,22 @@ The project's own checks in the same run:
   failed.
 
 ``make signoff`` exited 1 for the gather's verdict and the scan shift.
+
+Release bars
+------------
+
+``signoff run signoff/LEVEL.toml --release`` then ran at every level on the
+same build, each with its own output folder (the lane's while the top was
+building, the gather's and the top's after ``make signoff`` ended). Under
+``--release`` an open item fails:
+
+.. code-block:: text
+
+   SIGNOFF PASS cwl_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cwl_gather (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cwl_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The gather's clocks item is the stale pending row described above; its
+slack item is the fill-input setup miss, and the top fails only its levels
+check, which follows the gather. Release 1.0 is this build, tagged
+``v1.0``, and is not signed off.

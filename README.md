@@ -132,5 +132,6 @@ the partition (`flow/README.rst`, Hand-off views).
 - A steady pan on one slot takes 12 cycles per query (DR9).
 - Mutant survivors that the bench cannot reach are listed with their
   reasons in `runs/mutants.rst`.
-- `signoff run --release` at every level is recorded in
-  `runs/release_1_0.rst`; the release is tagged `v1.0`.
+- `signoff run --release` gives PASS for the lane and FAIL for the gather
+  (its setup miss) and the top (its levels check), recorded in
+  `runs/release_1_0.rst`. Release 1.0 is tagged `v1.0`.
