@@ -5,6 +5,10 @@
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(CWL_CTS_ARGS)
 
+# Macro clock buffers hang on the register tree this many levels above the
+# leaves (flow/common/clock_tree_post.tcl)
+export CWL_MACRO_CLOCK_LEVEL = 0
+
 # Timing repair. Sign-off's extracted hold came out up to 11 ps below the
 # flow's estimate at the register files, and flat timing reads a few ps
 # less inside a partition than the partition alone.

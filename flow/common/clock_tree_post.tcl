@@ -57,10 +57,21 @@ proc cwl_nearest_leaf {x y} {
   return $best
 }
 
+# Find the cell that drives a net
+proc cwl_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # Clock each macro from a buffer of its own beside its clock pins, a sibling
 # of the nearest leaf buffer. Hung on a leaf net itself, a macro's pins and
 # the wire to them slowed that leaf's registers and broke the clock slew
-# limit.
+# limit. CWL_MACRO_CLOCK_LEVEL moves the buffer that many levels up the tree,
+# so that the macros are clocked ahead of the registers.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach pin $::cwl_macro_clock_pins {
@@ -73,6 +84,13 @@ dict for {name pins} $macro_pins {
     error "no leaf of the ungated register tree for $name"
   }
   set parent [[$leaf findITerm A] getNet]
+  for {set level 0} {$level < $::env(CWL_MACRO_CLOCK_LEVEL)} {incr level} {
+    set branch [cwl_driver $parent]
+    if {$branch eq "NULL" || ![string match BUF* [[$branch getMaster] getName]]} {
+      error "no buffer $level levels above [$leaf getName] for $name"
+    }
+    set parent [[$branch findITerm A] getNet]
+  }
   set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$name]
@@ -83,7 +101,7 @@ dict for {name pins} $macro_pins {
   foreach pin $pins {
     $pin connect $net
   }
-  puts "Clocked $name from [$parent getName] beside [$leaf getName]"
+  puts "Clocked $name from [$parent getName], $::env(CWL_MACRO_CLOCK_LEVEL) levels above [$leaf getName]"
 }
 
 source $::env(CWL_FLOW)/common/clock_tree_repair.tcl
