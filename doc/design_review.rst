@@ -107,7 +107,10 @@ final netlists.
        of hold slack at FF and 279.1 ps or more of setup slack at SS on
        every lane port, and again after budget revision 1 by the release
        build's flat timing, with 10.9 ps or more of hold and 279.0 ps or
-       more of setup on every lane port (:doc:`../runs/budget_revision`)
+       more of setup on every lane port (:doc:`../runs/budget_revision`);
+       open again since the build of commit 482910c, whose flat timing
+       misses hold by 1.2 ps at FF on 10 row outputs of lane 3, the lane
+       nearest the window merge (:doc:`../runs/signoff_482910c`)
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each

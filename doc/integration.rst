@@ -489,3 +489,18 @@ Not run or not closed:
 - ``signoff run --release`` passes the lane and fails the gather (its
   setup miss) and the top (its levels check); the verdict lines are in
   ``runs/release_1_0.rst``.
+
+Build after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 482910c changes only the gather's clock tree: three static levels in
+the tree builder and the SRAMs clocked one level above the register leaves.
+Its ``make signoff`` from a clean checkout (``runs/signoff_482910c.rst``)
+closes the fill-input setup miss (gather setup +11.2 ps) and leaves two
+one-register misses in the gather, hold -0.7 ps on ``scan_in[7]`` in func
+mode and port skew 50.2 ps at ``gen_return[0]``'s ``ret_valid``. The top
+then passes every check but levels, with setup +47.1 ps and hold +8.1 ps,
+and flat timing misses hold by 1.2 ps from lane 3's row registers into the
+window merge. Its hand-off views are written by the same ``make signoff``;
+no release has been tagged from it, so the views handed over remain those of
+release 1.0 unless you take this build.

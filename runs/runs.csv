@@ -42,3 +42,10 @@ top_route_trunk_split,cwl_top,signoff,35.8,0.0,3.1,0,0,,,,,3280771
 release_1_0_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,9a5bd28
 release_1_0_gather,cwl_gather,signoff,-14.6,-108.0,13.8,0,0,4153.4,53.5,14.9,32178,9a5bd28
 release_1_0_top,cwl_top,signoff,32.2,0.0,2.7,0,0,2777.7,76.9,8.7,17282,9a5bd28
+gather_route_static3,cwl_gather,signoff_timing,-6.6,-6.6,9.1,,,,,,,0ab56ec-dirty
+gather_route_cluster10,cwl_gather,signoff_timing,-96.8,-978.5,7.4,,,,,,,0ab56ec-dirty
+gather_route_static3_sram,cwl_gather,signoff_timing,11.2,0.0,-0.7,,,,,,,9eee534
+gather_route_port_moves,cwl_gather,signoff_timing,-7.0,-13.2,14.5,,,,,,,482910c-dirty
+signoff_482910c_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,482910c
+signoff_482910c_gather,cwl_gather,signoff,11.2,0.0,-0.7,0,0,4004.4,53.0,12.1,30200,482910c
+signoff_482910c_top,cwl_top,signoff,47.1,0.0,8.1,0,0,2771.6,76.9,9.0,17362,482910c

@@ -11,15 +11,17 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-**Release 1.0 is not signed off.** One `make signoff` from a clean
-checkout (commit 9a5bd28, `runs/release_1_0.rst`) gave SIGNOFF PASS for
-the lane and SIGNOFF OPEN for the top, whose only open check is the levels
-check that follows the gather partition. The gather partition misses setup
-by 14.6 ps at SS on its fill inputs, against the fill budget of revision 1
-(`runs/budget_revision.rst`); the same crossing meets at +7.5 ps in flat
-timing. Flat timing is met in both modes, the bench shows the rate and the
-latency bound, and every miss stands in `signoff/pending` with its figure
-and cause.
+**The design is not signed off.** The latest `make signoff` from a clean
+checkout (commit 482910c, `runs/signoff_482910c.rst`) gave SIGNOFF PASS for
+the lane. The gather partition meets setup (+11.2 ps) and fails two items,
+each on one register: hold by 0.7 ps on a scan input in func mode, and port
+skew (50.2 ps against 44.4 ps) at one return register
+(`runs/gather_fill_inputs.rst`). The top passes every check but the levels
+check, which follows the gather. Flat timing meets setup in both modes and
+misses hold by 1.2 ps on 10 lane-to-merge endpoints. The bench shows the
+rate and the latency bound, and every miss stands in `signoff/pending` with
+its figure and cause. Release 1.0 (tag `v1.0`, `runs/release_1_0.rst`) is
+the build before the gather's clock tree changes.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -29,8 +31,8 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the release build of commit 9a5bd28 (`make -j2
-NUM_CORES=7 signoff`, `runs/release_1_0.rst`) unless its source says
+Every figure comes from the sign-off build of commit 482910c (`make -j2
+NUM_CORES=7 signoff`, `runs/signoff_482910c.rst`) unless its source says
 otherwise. Paths that touch the SRAMs and register files rest on their
 typical-only views, and the top's own sign-off times the partitions by
 their abstracts, so those figures are estimates.
@@ -40,18 +42,18 @@ their abstracts, so those figures are estimates.
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather -14.6 ps (miss, fill inputs), top +32.2 ps; flat +6.7 ps | `signoff run`; `scripts/flat_timing.py` |
-| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +13.8 ps, top +2.7 ps; flat +2.7 ps | `signoff run`; `scripts/flat_timing.py` |
-| Clock slew at TT | at most 60 ps | lane 21.6, gather 37.3, top 31.9 | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 31.6, top 38.5 | `signoff run` |
-| Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs) | `runs/budget_revision.rst` |
-| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.5% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +11.2 ps, top +47.1 ps; flat +9.3 ps | `signoff run`; `scripts/flat_timing.py` |
+| Hold at FF, routed and extracted | met | lane +16.8 ps, gather -0.7 ps (miss, 1 endpoint), top +8.1 ps; flat -1.2 ps (miss, 10 endpoints) | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.0, top 35.5 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 50.2 (miss, 1 register), top 28.0 | `signoff run` |
+| Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
+| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.0% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
 | Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells per level | lane 30.3%, gather 14.9%, top 8.7% (routed) | `scripts/check_floorplan.py --routed` |
-| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.94%, top 0.94% | `signoff run` (ir) |
-| Power, workload | | lane 24.0 mW, gather 82.3 mW, top 184.8 mW in all | `signoff run` (power) |
-| Scan | eight chains per level, every chain shifts | lane 134 to 135 flops, gather 489 to 490, top 1,526 to 1,532 through all levels | `tests/scan/run_scan.sh` (top after the model fix, `runs/release_1_0.rst`) |
+| SLVT share | at most 32% of cells per level | lane 30.3%, gather 12.1%, top 9.0% (routed) | `scripts/check_floorplan.py --routed` |
+| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.72%, top 0.94% | `signoff run` (ir) |
+| Power, workload | | lane 24.0 mW, gather 81.4 mW, top 183.8 mW in all | `signoff run` (power) |
+| Scan | eight chains per level, every chain shifts | every chain of every level shifts; top chains run through the gather, all four lanes and 501 or 502 top flops | `tests/scan/run_scan.sh` |
 | Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
 | Coverage | 90% of lines and branches | 100% at every level | `signoff run` (coverage), in CI |
 
@@ -123,15 +125,16 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- The gather partition misses setup by 14.6 ps at SS on 18 fill ingress
-  endpoints. Budget revision 1 raised the fill input delay from 505 to
-  525 ps with a 45 ps margin for the top's side, and the flat run shows
-  the crossing met at +7.5 ps, so the gather's share on that port was cut
-  more than the top needed.
+- The gather partition misses hold by 0.7 ps at FF in func mode on one
+  scan input endpoint, and port skew by 5.8 ps at one return register
+  (`runs/gather_fill_inputs.rst`). A repair on the routed database was
+  tried and its incremental routing did not converge; moving port
+  registers in the tree stage closed both but cost 7.0 ps of setup on three
+  other endpoints, and neither is kept.
 - The top cannot pass its levels check while the gather fails.
+- Flat timing misses hold by 1.2 ps on 10 endpoints from lane 3's row
+  registers into the window merge, which the top's own sign-off by
+  abstracts meets.
 - A steady pan on one slot takes 12 cycles per query (DR9).
 - Mutant survivors that the bench cannot reach are listed with their
   reasons in `runs/mutants.rst`.
-- `signoff run --release` gives PASS for the lane and FAIL for the gather
-  (its setup miss) and the top (its levels check), recorded in
-  `runs/release_1_0.rst`. Release 1.0 is tagged `v1.0`.
