@@ -43,8 +43,15 @@ cts-%: place-%
 route-%: cts-%
 	$(call stage,$*,route) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
+# Threshold-voltage swaps on the routed database, where extraction reads
+# setup under the target (flow/common/route_eco.tcl)
+eco_run = $(call orfs,$(1)) DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_ECO_STEP=$(2) \
+	RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+eco-%: route-%
+	$(call stage,$*,eco) sh -c '$(call eco_run,$*,extract) && $(call eco_run,$*,swap)'
+
 # Fill, final report with extracted parasitics, and GDS
-final-%: route-%
+final-%: eco-%
 	$(call stage,$*,final) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish do-gds
 
 # Write the abstract, one corner a session, from the routed level with its

@@ -57,7 +57,18 @@ if {$mode eq "scan"} {
   # scan shift, whose budget the scan mode holds it to.
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
 
-  set_input_delay {*}$outside -min -5 [get_ports {query_valid query_data[*] fill_valid fill_addr[*] fill_data[*] scan_in[*]}]
+  set_input_delay {*}$outside -min -5 [get_ports {query_valid query_data[*] fill_valid fill_addr[*] fill_data[*]}]
+
+  # The scan inputs go straight to the first flop of each chain. The flow's
+  # hold view of that path read over 20 ps better than the func mode's at
+  # sign-off, where a chain's first SI pin missed hold with no buffer in
+  # front of it (runs/gather_fill_inputs.rst), so the flow repairs it
+  # against an input held 20 ps less, beside its 20 ps hold margin.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
+  } else {
+    set_input_delay {*}$outside -min -5 [get_ports {scan_in[*]}]
+  }
   set_input_delay {*}$outside -min 0 [get_ports {fwd_query_credit req_valid req_data[*] rst_n scan_en}]
   set_output_delay {*}$outside -max 435 [get_ports {query_ready fill_ready}]
   set_output_delay {*}$outside -max 210 [get_ports {fwd_query_valid fwd_query_data[*] req_credit}]

@@ -9,6 +9,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 # leaves (flow/common/clock_tree_post.tcl)
 export CWL_MACRO_CLOCK_LEVEL = 0
 
+# Port registers more than this many ps from the mean at SS after the tree
+# move to a nearby leaf (flow/common/port_clocks.tcl); empty leaves them
+export CWL_PORT_CLOCK_LIMIT =
+export CWL_PORT_CLOCK_KEEP = 10
+export CWL_PORT_CLOCK_RADIUS = 25
+
 # Timing repair. Sign-off's extracted hold came out up to 11 ps below the
 # flow's estimate at the register files, and flat timing reads a few ps
 # less inside a partition than the partition alone.
@@ -23,3 +29,11 @@ export CAP_MARGIN = 20
 
 # Routing
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# Timing ECO on the routed database (flow/common/route_eco.tcl): cells on
+# paths under 5 ps of setup at SS, as extracted, go to a faster threshold
+# voltage while hold through them keeps 10 ps at FF. Extraction there read
+# the same setup as sign-off on the gather (-8.6 ps).
+export CWL_ECO_SETUP_TARGET = 5
+export CWL_ECO_HOLD_FLOOR = 10
+export CWL_ECO_ROUNDS = 20

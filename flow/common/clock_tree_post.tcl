@@ -104,4 +104,10 @@ dict for {name pins} $macro_pins {
   puts "Clocked $name from [$parent getName], $::env(CWL_MACRO_CLOCK_LEVEL) levels above [$leaf getName]"
 }
 
+# Move port registers clocked far from the mean to nearby leaves, where a
+# level sets a limit (flow/common/port_clocks.tcl)
+if {$::env(CWL_PORT_CLOCK_LIMIT) ne ""} {
+  source $::env(CWL_FLOW)/common/port_clocks.tcl
+}
+
 source $::env(CWL_FLOW)/common/clock_tree_repair.tcl

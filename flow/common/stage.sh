@@ -21,14 +21,17 @@ case $stage in
     inputs="flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl"
     previous=floorplan ;;
   cts)
-    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl flow/common/clock_tree_post.tcl flow/common/clock_tree_repair.tcl"
+    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl flow/common/clock_tree_post.tcl flow/common/port_clocks.tcl flow/common/clock_tree_repair.tcl"
     previous=place ;;
   route)
     inputs="flow/common/backend.mk"
     previous=cts ;;
+  eco)
+    inputs="flow/common/backend.mk flow/common/route_eco.tcl"
+    previous=route ;;
   final)
     inputs="flow/common/backend.mk"
-    previous=route ;;
+    previous=eco ;;
   abstract)
     inputs="flow/common/abstract.tcl"
     previous=${ABSTRACT_FROM:-place} ;;

@@ -20,3 +20,11 @@ export CWL_CTS_ARGS = -sink_clustering_max_diameter 20 -num_static_layers 3
 # longest, while paths into the SRAMs have over 270 ps of setup slack and
 # need hold buffers at FF.
 export CWL_MACRO_CLOCK_LEVEL = 1
+
+# Move port registers that the tree clocks more than 25 ps from the mean at
+# SS, as estimated after the tree, to a leaf within 25 um whose registers
+# arrive about 10 ps from it on the same side. The return valid register of
+# bank 0 sat on a leaf fed over a long last-level wire, +30.0 ps at the tree
+# stage and +50.2 ps once routed, against sign-off's port skew limit of
+# 44.4 ps (runs/gather_port_clocks.rst).
+export CWL_PORT_CLOCK_LIMIT = 25
