@@ -62,6 +62,19 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# The lanes' timing views hold one delay an arc, from the late paths, so
+# the top's hold repair read the lanes' outputs late: flat timing's early
+# path from a lane's clock pin to row_data[17] took 143.4 ps at FF, where the
+# fast view gives 170.0 ps (0.843 of it), and the window merge input
+# registers missed hold in flat timing by up to 6.8 ps after the flow had
+# repaired them (runs/top_merge_hold.rst). In the flow's mode the lanes'
+# arcs count early at 0.84 of their value. The line stands unindented, since
+# every stage after the tree applies the SDC's derate lines again
+# (flow/common/stage_setup.tcl).
+if {$mode eq "flow"} {
+set_timing_derate -early -cell_delay 0.84 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+}
+
 # Bound the asynchronous reset into the synchronizer's first stage, with no
 # hold check, since the synchronizer resolves any arrival.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 400
