@@ -108,9 +108,14 @@ final netlists.
        every lane port, and again after budget revision 1 by the release
        build's flat timing, with 10.9 ps or more of hold and 279.0 ps or
        more of setup on every lane port (:doc:`../runs/budget_revision`);
-       open again since the build of commit 482910c, whose flat timing
-       misses hold by 1.2 ps at FF on 10 row outputs of lane 3, the lane
-       nearest the window merge (:doc:`../runs/signoff_482910c`)
+       open again with the build of commit 482910c, whose flat timing
+       missed hold by 1.2 ps at FF on 10 row outputs of lane 3, the lane
+       nearest the window merge (:doc:`../runs/signoff_482910c`), because
+       the lanes' views carry late arcs only; closed again by the sign-off
+       build of commit 257c86e, whose top flow reads the lanes' arcs early
+       (:doc:`../runs/top_merge_hold`), with 2.6 ps or more of hold at FF
+       on every lane output in flat timing in both modes
+       (:doc:`../runs/signoff_257c86e`)
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each

@@ -381,6 +381,14 @@ differs from the layout's own. It also holds each partition's LEF pins and
 size to the top's placement of it. Each Liberty view is written in mode
 ``flow`` from the SDC without port drivers, so it keeps the scan arcs.
 
+A timing model holds one delay an arc, and these views carry the late one.
+At FF the lane's view puts ``row_data[17]`` out 170.0 ps after its clock pin,
+where flat timing's early path takes 143.4 ps, so a parent that checks hold
+against the views reads the partition's outputs about 16% late and its hold
+too well. The top's own flow therefore derates the lanes' early cell delays
+to 0.84 in its mode ``flow`` (``constraints/cwl_top.sdc``). Do the same, or
+check hold flat, wherever these views stand in a hold check.
+
 There is no abstract of the top. Time the engine flat, as
 ``scripts/flat_timing.py`` does: read the three netlists, link ``cwl_top``,
 read the top's SPEF, the gather's with ``-path u_gather`` and the lane's
@@ -504,3 +512,13 @@ and flat timing misses hold by 1.2 ps from lane 3's row registers into the
 window merge. Its hand-off views are written by the same ``make signoff``;
 no release has been tagged from it, so the views handed over remain those of
 release 1.0 unless you take this build.
+
+Commit 257c86e adds the gather's port register moves in the tree stage, a
+larger hold margin on its scan inputs in the flow, a threshold-voltage ECO
+stage on the routed database of each partition, and an early derate of the
+lanes in the top's flow. Its ``make signoff`` from a clean checkout
+(``runs/signoff_257c86e.rst``) gives SIGNOFF PASS for the lane and the
+gather. The top fails port skew only (52.3 ps against 44.4 ps on 3 window
+merge registers), and flat timing meets func mode and misses hold in scan
+mode by 13.8 ps on 7 paths from ``scan_en``. No release has been tagged
+from it either.

@@ -49,3 +49,10 @@ gather_route_port_moves,cwl_gather,signoff_timing,-7.0,-13.2,14.5,,,,,,,482910c-
 signoff_482910c_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,482910c
 signoff_482910c_gather,cwl_gather,signoff,11.2,0.0,-0.7,0,0,4004.4,53.0,12.1,30200,482910c
 signoff_482910c_top,cwl_top,signoff,47.1,0.0,8.1,0,0,2771.6,76.9,9.0,17362,482910c
+gather_dev_fixes_pre_eco,cwl_gather,signoff_timing,-8.6,,10.8,,,,,,,b9d2d29-dev
+gather_dev_fixes_eco,cwl_gather,signoff,8.5,0.0,10.8,0,0,4029.6,53.1,,,b9d2d29-dev
+top_dev_merge_uncertainty,cwl_top,flat_timing,,,-6.8,,,,,,,b9d2d29-dev
+top_dev_lane_derate,cwl_top,signoff_timing,49.2,0.0,3.7,,,,,,,257c86e-dev
+signoff_257c86e_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,257c86e
+signoff_257c86e_gather,cwl_gather,signoff,8.5,0.0,10.8,0,0,4029.6,53.1,11.9,30559,257c86e
+signoff_257c86e_top,cwl_top,signoff,49.5,0.0,5.8,0,0,2831.0,77.0,8.6,18114,257c86e

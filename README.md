@@ -12,16 +12,16 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
 **The design is not signed off.** The latest `make signoff` from a clean
-checkout (commit 482910c, `runs/signoff_482910c.rst`) gave SIGNOFF PASS for
-the lane. The gather partition meets setup (+11.2 ps) and fails two items,
-each on one register: hold by 0.7 ps on a scan input in func mode, and port
-skew (50.2 ps against 44.4 ps) at one return register
-(`runs/gather_fill_inputs.rst`). The top passes every check but the levels
-check, which follows the gather. Flat timing meets setup in both modes and
-misses hold by 1.2 ps on 10 lane-to-merge endpoints. The bench shows the
-rate and the latency bound, and every miss stands in `signoff/pending` with
-its figure and cause. Release 1.0 (tag `v1.0`, `runs/release_1_0.rst`) is
-the build before the gather's clock tree changes.
+checkout (commit 257c86e, `runs/signoff_257c86e.rst`) gave SIGNOFF PASS for
+the lane and for the gather partition. The top passes every check but port
+skew, which it misses by 7.9 ps at SS on 3 of its 893 port registers, all in
+the window merge. Flat timing meets setup in both modes and hold in func
+mode, and misses hold in scan mode by 13.8 ps on 7 endpoints from `scan_en`,
+whose budget flat timing counts from another reference register than the
+top's own sign-off does. The bench
+shows the rate and the latency bound, and every miss stands in
+`signoff/pending` with its figure and cause. Release 1.0 (`runs/release_1_0.rst`)
+is the last release; no release was made from this build.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -31,8 +31,8 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the sign-off build of commit 482910c (`make -j2
-NUM_CORES=7 signoff`, `runs/signoff_482910c.rst`) unless its source says
+Every figure comes from the sign-off build of commit 257c86e (`make -j2
+NUM_CORES=7 signoff`, `runs/signoff_257c86e.rst`) unless its source says
 otherwise. Paths that touch the SRAMs and register files rest on their
 typical-only views, and the top's own sign-off times the partitions by
 their abstracts, so those figures are estimates.
@@ -42,17 +42,17 @@ their abstracts, so those figures are estimates.
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +11.2 ps, top +47.1 ps; flat +9.3 ps | `signoff run`; `scripts/flat_timing.py` |
-| Hold at FF, routed and extracted | met | lane +16.8 ps, gather -0.7 ps (miss, 1 endpoint), top +8.1 ps; flat -1.2 ps (miss, 10 endpoints) | `signoff run`; `scripts/flat_timing.py` |
-| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.0, top 35.5 | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 50.2 (miss, 1 register), top 28.0 | `signoff run` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +49.5 ps; flat +8.5 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +5.8 ps; flat +2.6 ps in func mode, -13.8 ps in scan mode (miss, 7 endpoints from `scan_en`) | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 41.1 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 52.3 (miss, 3 registers) | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
-| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.0% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
+| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.1% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
 | Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells per level | lane 30.3%, gather 12.1%, top 9.0% (routed) | `scripts/check_floorplan.py --routed` |
-| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.72%, top 0.94% | `signoff run` (ir) |
-| Power, workload | | lane 24.0 mW, gather 81.4 mW, top 183.8 mW in all | `signoff run` (power) |
+| SLVT share | at most 32% of cells per level | lane 30.3%, gather 11.9%, top 8.6% (routed) | `scripts/check_floorplan.py --routed` |
+| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.66%, top 0.94% | `signoff run` (ir) |
+| Power, workload | | lane 24.0 mW, gather 81.5 mW, top 184.1 mW in all | `signoff run` (power) |
 | Scan | eight chains per level, every chain shifts | every chain of every level shifts; top chains run through the gather, all four lanes and 501 or 502 top flops | `tests/scan/run_scan.sh` |
 | Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
 | Coverage | 90% of lines and branches | 100% at every level | `signoff run` (coverage), in CI |
@@ -93,8 +93,8 @@ It checks the locked limits, runs the model's self-test, the floorplan check
 on its bad case, the bench with its mutants and coverage at every level, the
 four-state reset check, the gather partition to global placement with its
 checks, every level through placement with the floorplan check, and
-`signoff run --early` at every level. It took 23 minutes from an empty build
-folder on commit c5ff7af.
+`signoff run --early` at every level. It took 27 minutes from an empty build
+folder on commit 257c86e, beside a sign-off build on the same machine.
 
 ```sh
 make -j2 NUM_CORES=7 signoff
@@ -125,16 +125,17 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- The gather partition misses hold by 0.7 ps at FF in func mode on one
-  scan input endpoint, and port skew by 5.8 ps at one return register
-  (`runs/gather_fill_inputs.rst`). A repair on the routed database was
-  tried and its incremental routing did not converge; moving port
-  registers in the tree stage closed both but cost 7.0 ps of setup on three
-  other endpoints, and neither is kept.
-- The top cannot pass its levels check while the gather fails.
-- Flat timing misses hold by 1.2 ps on 10 endpoints from lane 3's row
-  registers into the window merge, which the top's own sign-off by
-  abstracts meets.
+- The top misses port skew at SS by 7.9 ps on 3 of its 893 port registers
+  in the window merge (52.3 ps against 44.4 ps); a development build of the
+  same flow from another placement met it, and the top's tree stage has no
+  port register move like the gather's (`runs/signoff_257c86e.rst`).
+- Flat timing misses hold at FF in scan mode by 13.8 ps on 7 endpoints,
+  `scan_en` into SE pins of the top's query unit and reset synchronizer:
+  flat timing counts the port's 0 ps hold budget from a lane register
+  22.8 ps earlier than the top's own reference (`runs/signoff_257c86e.rst`).
+- The partitions' timing views carry late arcs only, so a parent reads hold
+  at their outputs too well unless it derates them, as the top's flow does
+  (`doc/integration.rst`, `runs/top_merge_hold.rst`).
 - A steady pan on one slot takes 12 cycles per query (DR9).
 - Mutant survivors that the bench cannot reach are listed with their
   reasons in `runs/mutants.rst`.
