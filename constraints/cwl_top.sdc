@@ -60,6 +60,18 @@ if {$mode eq "scan"} {
 }
 set_input_delay {*}$outside -min 0 $data_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Flat timing counts the engine's port budgets from the register nearest
+# the whole engine's mean clock arrival, which lies earlier than the top's
+# own mean: 242.5 ps (a lane register) against 265.3 ps at FF in the
+# sign-off build of 257c86e, where scan_en into the SE pins of the top's
+# query unit and reset synchronizer held by 5.8 ps in the top's sign-off
+# and missed by 13.8 ps in flat timing (runs/signoff_257c86e.rst). The
+# flow repairs scan_en against an input 30 ps earlier: those 22.8 ps and
+# 7 ps more, beside its 8 ps hold margin. Sign-off's modes are unchanged.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min -30 [get_ports scan_en]
+}
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # The lanes' timing views hold one delay an arc, from the late paths, so

@@ -314,6 +314,34 @@ for {set round 0} {$round < 6} {incr round} {
 puts "Clock delay buffers: $::cwl_delay_count"
 detailed_placement
 cwl_report_arrivals "Clock tree after leaf balancing"
+
+# Port registers on a late leaf. The leaf pass only delays early leaves and
+# cannot pull a late one in: in the sign-off build of 257c86e a group of
+# window merge port registers (read_pointer among them) was clocked 53 ps
+# after the port registers' mean at SS against a port skew limit of 44.4 ps,
+# and read_pointer had stood about 50 ps late in this stage's estimate
+# since the second top tree (runs/top_clock_tree_second.rst). The gather's
+# port register move (flow/common/port_clocks.tcl) takes each such register
+# to a nearby leaf of the ungated tree; it needs to know which leaves hang
+# on the clock port through buffers only.
+proc cwl_on_root_tree {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [cwl_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+}
+source $::env(CWL_FLOW)/common/port_clocks.tcl
+cwl_report_arrivals "Clock tree after port register moves"
 set top_arrival [mean_clock_arrival clk WC]
 
 proc cwl_partition_latency {master} {

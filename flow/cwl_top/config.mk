@@ -48,6 +48,13 @@ export POST_CTS_TCL = $(CWL_TOP_FLOW)/clock_tree_post.tcl
 # away and routed at 83 ps of slew at SS, where the estimate had 41 ps.
 export CWL_CTS_ARGS = -sink_clustering_max_diameter 20
 
+# Port registers clocked more than 25 ps from the mean after the tree move
+# to a leaf within 30 um about 10 ps off (flow/common/port_clocks.tcl), as
+# in the gather; the top's own cells stand in strips and channels, where
+# leaves lie further apart than in the gather, hence the wider reach.
+export CWL_PORT_CLOCK_LIMIT = 25
+export CWL_PORT_CLOCK_RADIUS = 30
+
 # Hold margin from the route stage's estimate against sign-off, endpoint by
 # endpoint, on the first routed top with its own trunk: 8 ps covered the
 # 99th percentile of every kind of path (derived in the second top clock
