@@ -5,7 +5,8 @@
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_buffer $::delay_buffer
 set ::clock_tree_built 1
 source $::env(CWL_SDC)
 
@@ -341,6 +342,198 @@ proc cwl_on_root_tree {inst} {
   }
 }
 source $::env(CWL_FLOW)/common/port_clocks.tcl
+
+# Late port registers that the move above leaves on their leaf: those on
+# one leaf get a leaf buffer of their own, fed from the net above that leaf
+# and then from one level further up each round while their mean is more
+# than 10 ps past the aim (CWL_PORT_CLOCK_KEEP ps after the mean of every
+# register), then delay buffers while it is more than 10 ps early of the
+# aim. In the sign-off build of cd630a9 the window merge's read_pointer
+# stood +68.6 ps at WC on a level-1 buffer of tap 7's tree, with every
+# nearby leaf of the ungated tree as late, and the move left it there. The
+# port registers are those on any port path, as sign-off counts them, not
+# only those within one cell of a port, since sign-off's port skew counted
+# 893 registers where the move above finds 572.
+#
+# The own buffer, and the delay buffers that go ahead of it, stand beside
+# the driver of the net that feeds them, so that the net's other loads see
+# one more pin and no more wire; the own buffer drives the wire to its
+# registers. A first trial placed them at the register, 58 um from the
+# ladder buffer that fed them, and that ladder's other registers came 17 ps
+# later (runs/top_port_registers.rst).
+proc cwl_place_beside {inst driver} {
+  if {$driver ne "NULL"} {
+    $inst setLocation {*}[$driver getLocation]
+  }
+}
+
+# Registers on port paths as sign-off counts them: every register that an
+# input reaches through logic, or that reaches an output, but for clk and
+# scan_en, which reach every register by the clock or the scan mux
+proc cwl_port_path_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set down {}
+  set up {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend down $net
+    } else {
+      lappend up $net
+    }
+  }
+  # Down from the inputs to the registers' data pins
+  while {[llength $down]} {
+    set net [lindex $down end]
+    set down [lrange $down 0 end-1]
+    if {[dict exists $seen d$net]} {
+      continue
+    }
+    dict set seen d$net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match *DF* [$master getName]]} {
+        dict set registers $inst 1
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend down [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  # Up from the outputs to the registers that drive them
+  while {[llength $up]} {
+    set net [lindex $up end]
+    set up [lrange $up 0 end-1]
+    if {[dict exists $seen u$net]} {
+      continue
+    }
+    dict set seen u$net 1
+    set inst [cwl_driver $net]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[string match *DF* [$master getName]]} {
+      dict set registers $inst 1
+    } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+          lappend up [$input getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc cwl_pull_in_port_registers {} {
+  set limit $::env(CWL_PORT_CLOCK_LIMIT)
+  set keep $::env(CWL_PORT_CLOCK_KEEP)
+  set leaf_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set fine_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set port_registers [cwl_port_path_registers]
+  puts "pull_in: [dict size $port_registers] registers on port paths"
+
+  # Late port registers on the ungated tree, by their leaf net
+  set arrivals [cwl_register_arrivals]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set late [dict create]
+  dict for {iterm arrival} $arrivals {
+    set inst [$iterm getInst]
+    set offset [expr {$arrival - $mean}]
+    if {![dict exists $port_registers $inst] || $offset <= $limit} {
+      continue
+    }
+    set driver [cwl_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![cwl_on_root_tree $driver]} {
+      puts [format "pull_in: %s %+.1f ps, left on its gated or unbuilt branch" [$inst getName] $offset]
+      continue
+    }
+    dict lappend late [$iterm getNet] $iterm
+    puts [format "pull_in: %s %+.1f ps on %s" [$inst getName] $offset [$driver getName]]
+  }
+
+  # One own buffer for each leaf's late port registers
+  set own [dict create]
+  dict for {net iterms} $late {
+    set driver [cwl_driver $net]
+    set above [[$driver findITerm A] getNet]
+    set name [$driver getName]_own[incr ::cwl_pull_count]
+    set own_net [cwl_clock_net $name]
+    set buffer [cwl_add_buffer $leaf_buffer clkbuf_$name 0 0 $above $own_net]
+    cwl_place_beside $buffer [cwl_driver $above]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $own_net
+    }
+    dict set own $buffer $iterms
+  }
+
+  # Feed each own buffer from one level further up while its registers are
+  # late of the aim, then delay it while they are early of it
+  for {set round 0} {$round < 10 && [dict size $own]} {incr round} {
+    set arrivals [cwl_register_arrivals]
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set changed 0
+    dict for {buffer iterms} $own {
+      set offsets [lmap iterm $iterms {expr {[dict get $arrivals $iterm] - $mean}}]
+      set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+      set input [$buffer findITerm A]
+      if {$offset > $keep + 10} {
+        set driver [cwl_driver [$input getNet]]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![cwl_on_root_tree $driver]} {
+          continue
+        }
+        set above [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $above
+        cwl_place_beside $buffer [cwl_driver $above]
+        incr changed
+        puts [format "pull_in: %s %+.1f ps, fed from %s" [$buffer getName] $offset [$above getName]]
+      } elseif {$offset < $keep - 10} {
+        cwl_delay $input 1 [expr {$offset < $keep - 25 ? $::delay_buffer : $fine_buffer}]
+        incr changed
+        puts [format "pull_in: %s %+.1f ps, one delay buffer ahead" [$buffer getName] $offset]
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  set arrivals [cwl_register_arrivals]
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {buffer iterms} $own {
+    foreach iterm $iterms {
+      puts [format "pull_in: %s ends at %+.1f ps from the mean of %.1f ps" [[$iterm getInst] getName] \
+        [expr {[dict get $arrivals $iterm] - $mean}] $mean]
+    }
+  }
+  set worst 0
+  dict for {iterm arrival} $arrivals {
+    if {[dict exists $port_registers [$iterm getInst]]} {
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+    }
+  }
+  puts [format "pull_in: %d own buffers; port registers now within %.1f ps of the mean at WC" [dict size $own] $worst]
+}
+set ::cwl_pull_count 0
+cwl_pull_in_port_registers
+detailed_placement
 cwl_report_arrivals "Clock tree after port register moves"
 set top_arrival [mean_clock_arrival clk WC]
 
