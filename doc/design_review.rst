@@ -115,7 +115,8 @@ final netlists.
        build of commit 257c86e, whose top flow reads the lanes' arcs early
        (:doc:`../runs/top_merge_hold`), with 2.6 ps or more of hold at FF
        on every lane output in flat timing in both modes
-       (:doc:`../runs/signoff_257c86e`)
+       (:doc:`../runs/signoff_257c86e`), and by the sign-off build of
+       commit 73db046 with 4.6 ps or more (:doc:`../runs/signoff_73db046`)
    * - DR9
      - A steady pan puts every query 2 pixels below its anchor, so with
        (row + level) mod 4 every level has three rows in bank 3 and each

@@ -111,7 +111,8 @@ partition branch is delayed until the partition's registers see the clock
 when the top's registers do. Every register is clocked at the rising edge.
 
 The clock arrival at the port registers, measured by the flat timing of
-the release build (commit 9a5bd28, midway between early and late), is:
+the sign-off build of commit 73db046 (``runs/signoff_73db046.rst``, midway
+between early and late), is:
 
 .. list-table::
    :header-rows: 1
@@ -124,26 +125,25 @@ the release build (commit 9a5bd28, midway between early and late), is:
      - FF range (ps)
    * - Top's own, at the window port and the partition pins
      - 894
-     - 433.0
-     - 412.6 to 483.6
-     - 263.4
-     - 250.6 to 288.3
+     - 453.6
+     - 441.4 to 468.9
+     - 275.4
+     - 259.3 to 285.5
    * - ``u_gather``, query and fill inputs among them
      - 886
-     - 450.5
-     - 410.8 to 471.6
-     - 263.2
-     - 235.3 to 285.6
+     - 441.7
+     - 422.1 to 466.2
+     - 254.5
+     - 245.3 to 274.1
 
 No figure exists at TT.
 
 You balance your clock to the reference edge. The registers on your side of
 the query, fill and window ports should see ``clk`` one port-register
-insertion delay after the engine's ``clk`` pin, about 350 ps at SS and
-210 ps at FF. Any difference between your registers and that mean comes out
-of your share of the port budget. Note that one port register of the top
-lies up to 47.7 ps (FF) from the mean against the 44.4 ps limit, which is
-listed among the misses below.
+insertion delay after the engine's ``clk`` pin, about 450 ps at SS and
+265 ps at FF. Any difference between your registers and that mean comes out
+of your share of the port budget. The top's own sign-off holds its port
+registers within 18.7 ps of their mean at SS (limit 44.4 ps).
 
 The SDC of every level finds the reference register with
 ``at_mean_arrival``, which it takes from ``/opt/signoff/sdc.tcl``. If your
@@ -401,6 +401,36 @@ your library.
 Handover note
 -------------
 
+Release 1.1 (tag ``v1.1``) is **signed off**. It was built by one
+``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit 73db046
+with an empty build folder (``runs/signoff_73db046.rst``), which gave
+SIGNOFF PASS for ``cwl_lane``, ``cwl_gather`` and ``cwl_top``; ``signoff
+run --release`` on the same build gave SIGNOFF PASS at each of the three
+levels. Flat timing of the whole engine met setup (+8.5 ps at SS) and hold
+(+1.7 ps at FF) in both modes, every scan chain shifted, and the four-state
+reset check, the floorplan, scan and Vt check and the hand-off checks
+passed. The tag stands on the commit that records the build; the design
+files are those of 73db046. Take the hand-off views from a ``make signoff``
+of that tag.
+
+What a user should still know:
+
+- One requirement is missed: a steady pan on one slot takes 12 cycles per
+  query against 11.0 in the model (DR9, ``signoff/pending``). The bench's
+  workload meets the rate at 10.06 cycles.
+- The top's worst hold path, a scan hop inside the window merge, holds by
+  1.7 ps at FF, in the top's sign-off and in flat timing alike.
+- Every timing figure through the SRAMs and register files rests on their
+  typical-only views with a 10% derate, and the top's sign-off times the
+  partitions by their abstracts, whose views carry late arcs only (see
+  above); replace the memories with your library's and time them again.
+
+The sections below describe release 1.0 and the builds after it, and are
+kept as the record of how the misses were closed.
+
+Release 1.0
+~~~~~~~~~~~
+
 Release 1.0 (tag ``v1.0``) is **not signed off**. It was built by one
 ``make signoff`` from a clean checkout of commit 9a5bd28
 (``runs/release_1_0.rst``), which gave SIGNOFF PASS for the lane and
@@ -522,3 +552,11 @@ gather. The top fails port skew only (52.3 ps against 44.4 ps on 3 window
 merge registers), and flat timing meets func mode and misses hold in scan
 mode by 13.8 ps on 7 paths from ``scan_en``. No release has been tagged
 from it either.
+
+Commit 73db046 gives the top's late port registers a leaf buffer of their
+own in the tree stage, and the top's flow repairs ``scan_en`` against
+30 ps more hold (``runs/top_port_registers.rst``). Its ``make signoff`` from a
+clean checkout (``runs/signoff_73db046.rst``) gives SIGNOFF PASS for the
+lane, the gather and the top, and flat timing is met in both modes (setup
++8.5 ps at SS, hold +1.7 ps at FF).
+Release 1.1 is tagged on the commit that records it.

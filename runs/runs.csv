@@ -56,3 +56,11 @@ top_dev_lane_derate,cwl_top,signoff_timing,49.2,0.0,3.7,,,,,,,257c86e-dev
 signoff_257c86e_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,257c86e
 signoff_257c86e_gather,cwl_gather,signoff,8.5,0.0,10.8,0,0,4029.6,53.1,11.9,30559,257c86e
 signoff_257c86e_top,cwl_top,signoff,49.5,0.0,5.8,0,0,2831.0,77.0,8.6,18114,257c86e
+top_cd630a9_port_move,cwl_top,signoff_clocks,,,,,,,,,,cd630a9
+top_cd630a9_flat,cwl_top,flat_timing,8.5,0.0,4.5,,,,,,,cd630a9
+top_dev_own_leaf_buffer,cwl_top,signoff_timing,53.7,0.0,3.0,,,,,,,73db046-dev
+top_dev_own_leaf_buffer_flat,cwl_top,flat_timing,8.5,0.0,3.0,,,,,,,73db046-dev
+signoff_73db046_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,73db046
+signoff_73db046_gather,cwl_gather,signoff,8.5,0.0,10.8,0,0,4029.6,53.1,11.9,30559,73db046
+signoff_73db046_top,cwl_top,signoff,54.6,0.0,1.7,0,0,2832.7,77.0,8.6,18141,73db046
+signoff_73db046_flat,cwl_top,flat_timing,8.5,0.0,1.7,,,,,,,73db046

@@ -29,16 +29,16 @@ cwl_lane,timed_endpoints,4806
 cwl_lane,wire_length_um,49258.5
 cwl_top,bench_query_interval_cycles,10.06
 cwl_top,bench_window_latency_cycles,26
-cwl_top,cell_area_um2,2830.98
+cwl_top,cell_area_um2,2832.66
 cwl_top,core_area_um2,64282.1
 cwl_top,die_area_um2,65449.6
 cwl_top,excepted_endpoints,4
 cwl_top,exceptions,4
-cwl_top,hold_slack_ns,0.00584
+cwl_top,hold_slack_ns,0.001678
 cwl_top,max_delays_ns,0.4
 cwl_top,period_ns,0.888
-cwl_top,power_mw,184.148
-cwl_top,setup_slack_ns,0.04949
+cwl_top,power_mw,184.185
+cwl_top,setup_slack_ns,0.054607
 cwl_top,synth_cells,15463
 cwl_top,timed_endpoints,18660
-cwl_top,wire_length_um,165933
+cwl_top,wire_length_um,166316

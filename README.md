@@ -11,17 +11,20 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-**The design is not signed off.** The latest `make signoff` from a clean
-checkout (commit 257c86e, `runs/signoff_257c86e.rst`) gave SIGNOFF PASS for
-the lane and for the gather partition. The top passes every check but port
-skew, which it misses by 7.9 ps at SS on 3 of its 893 port registers, all in
-the window merge. Flat timing meets setup in both modes and hold in func
-mode, and misses hold in scan mode by 13.8 ps on 7 endpoints from `scan_en`,
-whose budget flat timing counts from another reference register than the
-top's own sign-off does. The bench
-shows the rate and the latency bound, and every miss stands in
-`signoff/pending` with its figure and cause. Release 1.0 (`runs/release_1_0.rst`)
-is the last release; no release was made from this build.
+**Signed off at every level.** One `make -j2 NUM_CORES=7 signoff` from a
+clean checkout of commit 73db046 with an empty build folder
+(`runs/signoff_73db046.rst`) gave SIGNOFF PASS for the lane, the gather
+partition and the top. In the same run flat timing was met in both modes,
+every scan chain shifted, the four-state reset check and the floorplan,
+scan and Vt check passed, and the hand-off views were written and checked.
+`signoff run --release` on the same build gave SIGNOFF PASS at each
+level, and the build is release 1.1 (tag `v1.1`; `doc/integration.rst`,
+Handover note).
+One requirement is still missed and listed in `signoff/pending`: a steady
+pan on one slot takes 12 cycles per query against 11 in the model (DR9);
+the bench workload meets the rate at 10.06. The top's hold margin is thin
+(+1.7 ps at FF on one scan hop), and the memories' figures rest on
+typical-only views (see Open items).
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -31,8 +34,8 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the sign-off build of commit 257c86e (`make -j2
-NUM_CORES=7 signoff`, `runs/signoff_257c86e.rst`) unless its source says
+Every figure comes from the sign-off build of commit 73db046 (`make -j2
+NUM_CORES=7 signoff`, `runs/signoff_73db046.rst`) unless its source says
 otherwise. Paths that touch the SRAMs and register files rest on their
 typical-only views, and the top's own sign-off times the partitions by
 their abstracts, so those figures are estimates.
@@ -42,17 +45,17 @@ their abstracts, so those figures are estimates.
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +49.5 ps; flat +8.5 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
-| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +5.8 ps; flat +2.6 ps in func mode, -13.8 ps in scan mode (miss, 7 endpoints from `scan_en`) | `signoff run`; `scripts/flat_timing.py` |
-| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 41.1 | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 52.3 (miss, 3 registers) | `signoff run` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +54.6 ps; flat +8.5 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +1.7 ps; flat +1.7 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 39.0 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 18.7 | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
 | Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.1% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
 | Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 32% of cells per level | lane 30.3%, gather 11.9%, top 8.6% (routed) | `scripts/check_floorplan.py --routed` |
 | Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.66%, top 0.94% | `signoff run` (ir) |
-| Power, workload | | lane 24.0 mW, gather 81.5 mW, top 184.1 mW in all | `signoff run` (power) |
+| Power, workload | | lane 24.0 mW, gather 81.5 mW, top 184.2 mW in all | `signoff run` (power) |
 | Scan | eight chains per level, every chain shifts | every chain of every level shifts; top chains run through the gather, all four lanes and 501 or 502 top flops | `tests/scan/run_scan.sh` |
 | Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
 | Coverage | 90% of lines and branches | 100% at every level | `signoff run` (coverage), in CI |
@@ -93,8 +96,8 @@ It checks the locked limits, runs the model's self-test, the floorplan check
 on its bad case, the bench with its mutants and coverage at every level, the
 four-state reset check, the gather partition to global placement with its
 checks, every level through placement with the floorplan check, and
-`signoff run --early` at every level. It took 27 minutes from an empty build
-folder on commit 257c86e, beside a sign-off build on the same machine.
+`signoff run --early` at every level. It took 23 minutes from an empty build
+folder on commit 73db046, beside a sign-off build on the same machine.
 
 ```sh
 make -j2 NUM_CORES=7 signoff
@@ -106,7 +109,7 @@ check on the placed and the routed levels, the scan shift simulation
 (`tests/scan/run_scan.sh`), the four-state reset check and the flat timing
 (`scripts/flat_timing.py`),
 and writes and checks the hand-off views (`make handoff`).
-With `-j2` the two partitions build side by side and are judged while the top builds; the release build took 2 hours on 15 cores. Single stages run as
+With `-j2` the two partitions build side by side and are judged while the top builds; the build of 73db046 took 2 hours 24 minutes on 15 cores. Single stages run as
 `make synth-cwl_lane`, `make route-cwl_gather`, `make final-cwl_top` and so
 on (see `flow/README.rst`). `build/` may be a link to a scratch folder; every
 result is rebuilt from the committed files, and a stage runs again only when
@@ -125,17 +128,20 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- The top misses port skew at SS by 7.9 ps on 3 of its 893 port registers
-  in the window merge (52.3 ps against 44.4 ps); a development build of the
-  same flow from another placement met it, and the top's tree stage has no
-  port register move like the gather's (`runs/signoff_257c86e.rst`).
-- Flat timing misses hold at FF in scan mode by 13.8 ps on 7 endpoints,
-  `scan_en` into SE pins of the top's query unit and reset synchronizer:
-  flat timing counts the port's 0 ps hold budget from a lane register
-  22.8 ps earlier than the top's own reference (`runs/signoff_257c86e.rst`).
+- A steady pan on one slot takes 12 cycles per query against 11.0 (DR9),
+  listed in `signoff/pending`.
+- The top's worst hold path, the scan hop from the window merge's
+  `read_pointer` into `write_pointer`, holds by 1.7 ps at FF in the top's
+  sign-off and in flat timing; `read_pointer` is now clocked about 60 ps
+  earlier by its own leaf buffer (`runs/top_port_registers.rst`).
 - The partitions' timing views carry late arcs only, so a parent reads hold
   at their outputs too well unless it derates them, as the top's flow does
   (`doc/integration.rst`, `runs/top_merge_hold.rst`).
-- A steady pan on one slot takes 12 cycles per query (DR9).
+- The flow repairs a few inputs against more hold than sign-off asks (the
+  gather's `scan_in`, the top's `scan_en`), since the flow's or the top's
+  view of them read better than sign-off's or flat timing's
+  (`flow/README.rst`).
+- Paths through the SRAMs and register files rest on their typical-only
+  views with a 10% derate; replace the memories with your library's.
 - Mutant survivors that the bench cannot reach are listed with their
   reasons in `runs/mutants.rst`.
