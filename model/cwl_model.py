@@ -26,8 +26,10 @@ from window_model import (  # noqa: E402,F401
 )
 
 USAGE = """usage:
-  python3 model/cwl_model.py rates
-  python3 model/cwl_model.py latency
+  python3 model/cwl_model.py rates [MAPPING]
+  python3 model/cwl_model.py latency [MAPPING]
+  python3 model/cwl_model.py sweep [MAPPING]
+  python3 model/cwl_model.py search
   python3 model/cwl_model.py vectors OUTDIR
   python3 model/cwl_model.py timing OUTDIR
   python3 model/cwl_model.py selftest"""
@@ -36,12 +38,19 @@ USAGE = """usage:
 def main(arguments):
     command = arguments[0] if arguments else None
 
-    if command == "rates" and len(arguments) == 1:
+    if command == "rates" and len(arguments) <= 2:
         from performance import print_rates
-        return print_rates()
-    if command == "latency" and len(arguments) == 1:
+        return print_rates(*arguments[1:])
+    if command == "latency" and len(arguments) <= 2:
         from performance import print_latency
-        return print_latency()
+        return print_latency(4, *arguments[1:])
+    if command == "sweep" and len(arguments) <= 2:
+        from bank_mapping import MAPPING
+        from pan_sweep import run_sweep
+        return run_sweep(arguments[1] if len(arguments) == 2 else MAPPING)
+    if command == "search" and len(arguments) == 1:
+        from mapping_search import main as search
+        return search()
     if command == "vectors" and len(arguments) == 2:
         from vectors import write_vectors
         write_vectors(arguments[1])

@@ -48,6 +48,7 @@
 
 from collections import deque
 
+from bank_mapping import bank_of
 from window_model import (
     FIRST_MAX,
     FIRST_MIN,
@@ -90,7 +91,7 @@ class CreditLink:
 
 
 class Entry:
-    def __init__(self, tag, query, request):
+    def __init__(self, tag, query, request, mapping=None):
         self.tag = tag
         self.query = query
         self.slot = request.slot
@@ -103,7 +104,8 @@ class Entry:
             columns_outside = column in (FIRST_MIN, FIRST_MAX)
             zero = [columns_outside or not 0 <= row + i < 16 for i in range(TAPS)]
             self.zero.append(zero)
-            self.bank.append([(row + i + level + request.slot) % BANKS for i in range(TAPS)])
+            self.bank.append([bank_of(row + i, level, request.slot, mapping) if not zero[i] else None
+                              for i in range(TAPS)])
             self.pending.append(list(range(TAPS)))
 
     def done(self):
@@ -159,8 +161,10 @@ class Lane:
 class Engine:
     """Cycle model from the query port to the window port."""
 
-    def __init__(self, depth, packets, offer_edges=None, window_ready=None, requests=None, gaps=None):
+    def __init__(self, depth, packets, offer_edges=None, window_ready=None, requests=None, gaps=None,
+                 mapping=None):
         self.depth = depth
+        self.mapping = mapping
         self.packets = list(packets)
         self.offer_edges = list(offer_edges) if offer_edges is not None else [0] * len(self.packets)
         self.gaps = list(gaps) if gaps is not None else [0] * len(self.packets)
@@ -304,7 +308,7 @@ class Engine:
         entered = False
         if self.request_buffer and entries_before < self.depth:
             tag, query = self.request_buffer.popleft()
-            self.window.append(Entry(tag, query, self.requests[query]))
+            self.window.append(Entry(tag, query, self.requests[query], self.mapping))
             self.entry_edge[query] = edge
             entered = True
 
