@@ -214,9 +214,9 @@ Fill
 
 A fill transfer writes one 16-byte row of the crop of (slot, level) at
 ``fill_addr``. The engine stores the crops in four banks, each a pair of
-256 x 128 SRAMs. Row r of level n of slot s lives in bank (r + n + s) mod 4,
-in the SRAM given by bit 4 of the slot, at address
-{s[3:0], n[1:0], r[3:2]}. The slots are used in two halves by convention.
+256 x 128 SRAMs. Row r of level n of slot s lives in the bank that the bank
+mapping of the plan gives it (doc/plan.rst, Banks), in the SRAM given by bit 4
+of the slot, at address {s[3:0], n[1:0], r[3:2]}. The slots are used in two halves by convention.
 The DMA fills slots 16 to 31 while queries read slots 0 to 15, and the other
 way round. The engine does not enforce the convention.
 

@@ -66,10 +66,14 @@ Scheduler
    grants at most one row per bank and one per level (see `Scheduler`_).
 
 Banks
-   Row r of level n of slot s lives in bank (r + n + s) mod 4. Each bank is a
-   pair of ``fakeram_256x128``, selected by slot bit 4, at address
-   {s[3:0], n, r[3:2]}. After the read, the tap extractor takes the 10 bytes
-   from the first column on and zeroes the taps outside columns 0 to 15.
+   Row r of level n of slot s lives in bank (r - r[3:2] + 2n[0] + n[1] + s)
+   mod 4, for reads and fills alike. The four rows of each aligned group of
+   four (one value of r[3:2]) lie in four different banks, each group starting
+   one bank lower than the group before it, and levels 0 to 3 add the offsets
+   0, 2, 1 and 3. Each bank is a pair of ``fakeram_256x128``, selected by slot
+   bit 4, at address {s[3:0], n, r[3:2]}. After the read, the tap extractor
+   takes the 10 bytes from the first column on and zeroes the taps outside
+   columns 0 to 15.
 
 Return crossbar
    Each level's return register takes its granted row from its bank, or zeros
@@ -109,7 +113,8 @@ entry holds the tag, the slot, and for each level the first row r, the first
 column c, the fractions and ten pending bits, one for each row r + i of the
 tap block. Row i of level n is a zero row when r + i lies outside 0 to 15, or
 when c is -10 or 16, so that every column lies outside the crop. A zero row
-needs no bank. Any other row needs bank (r + i + n + s) mod 4.
+needs no bank. Any other row needs the bank that the bank mapping (Banks) gives
+row r + i.
 
 In each cycle:
 
@@ -387,14 +392,14 @@ window entry is taken.
      - 10.00
      - 10.00
    * - random
-     - 10.04
+     - 10.02
      - 10.00
-     - 10.01
-     - 10.01
-     - 10.01
+     - 10.00
+     - 10.00
+     - 10.00
    * - mixed (the bench's workload)
-     - 10.03
      - 10.01
+     - 10.00
      - 10.00
      - 10.00
      - 10.00
@@ -405,15 +410,15 @@ window entry is taken.
      - 10.00
      - 10.00
    * - pan, one slot
-     - 12.00
-     - 12.00
-     - 12.00
-     - 12.00
-     - 12.00
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
+     - 10.00
    * - window full, random
      - 0.90
      - 0.90
-     - 0.13
+     - 0.43
      - 0.00
      - 0.00
    * - window full, centred
@@ -437,9 +442,30 @@ At every depth the total stays near 84,000 cells, about 26% below the planned
 therefore corrected to 84,000 cells from the synthesized netlists, and no
 logic is added to reach the old figure.
 
-A run of queries all on one slot with one displacement (a steady pan of one
-crop) still takes 12 cycles per query at every depth, because the same bank
-holds three rows of every level. This is open.
+A query's 10 rows at one level put three rows in two of the banks and two in
+the others, so a bank serves 8 rows plus one for each level whose heavy pair
+covers it. Every query of a steady pan on one slot has the same first rows,
+and with release 1.1's mapping, (r + n + s) mod 4, some displacements give
+all four levels one common heavy bank, which then serves 12 rows a query, so
+such a pan took 12.00 cycles a query. The mapping of the Banks step was
+chosen with the cycle model (runs/bank_mapping.rst). Over every crop centre,
+the reset shifts and every other run of consecutive shifts, displacements
+from -12 to +12 pixels in quarter-pixel steps and every anchor row, the worst
+steady pan on one slot takes 11.00 cycles a query at depths 4 and 2
+(``python3 model/cwl_model.py sweep``). Rows per bank only bound the rate,
+since the scheduler must also find the grants. The bound is 11 rows or fewer
+at every one of the 4,096 shift settings that the configuration allows, so no
+setting is listed here. With release 1.1's mapping, 2,988 of them reached
+12, among them every run of consecutive shifts from 0 to 6.
+
+A lone query reaches its last beat within 26 cycles whenever no two of its
+levels need one bank for the same row index, over every set of first rows
+from -10 to 16 at the four levels (77,925 of the 531,441 sets). The centred
+query is one of them. A query whose levels do meet in a bank takes up to 34
+cycles, against 32 with release 1.1's mapping. The 30-cycle bound holds
+without bank conflicts. In the latency table of
+``python3 model/cwl_model.py latency``, which moves level 0 from -10 to 16
+while the other levels stay at row 4, the worst is 30 cycles, as before.
 
 Verification
 ------------

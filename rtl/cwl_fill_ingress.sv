@@ -143,7 +143,7 @@ module cwl_fill_ingress
   assign pending_slot = pending_addr[FILL_ADDR_BITS-1 -: SLOT_BITS];
   assign pending_level = pending_addr[5:4];
   assign pending_row = pending_addr[3:0];
-  assign pending_bank = pending_row[1:0] + pending_level + pending_slot[1:0];
+  assign pending_bank = bank_of(pending_row, pending_level, pending_slot[1:0]);
 
   assign write_request = pending_valid;
   assign write_half = pending_slot[4];

@@ -51,6 +51,7 @@ module cwl_scheduler
   logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 prefix_rows;
   logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 suffix_rows;
   logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      bank_base;
+  logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      bank_phase;
   logic [LEVELS-1:0][ENTRIES-1:0]                           live;
   logic [LEVELS-1:0][BANKS-1:0]                             candidate;
   logic [LEVELS-1:0][BANKS-1:0][ENTRIES-1:0]                oldest;
@@ -68,6 +69,7 @@ module cwl_scheduler
   logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 next_prefix_rows;
   logic [LEVELS-1:0][ENTRIES-1:0][ROWS-1:0]                 next_suffix_rows;
   logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      next_bank_base;
+  logic [LEVELS-1:0][ENTRIES-1:0][1:0]                      next_bank_phase;
   logic [LEVELS-1:0][ENTRIES-1:0]                           next_live;
   logic [LEVELS-1:0][BANKS-1:0]                             next_candidate;
   logic [LEVELS-1:0][BANKS-1:0][ENTRIES-1:0]                next_oldest;
@@ -94,6 +96,7 @@ module cwl_scheduler
   logic [LEVELS-1:0][ROWS-1:0]                              init_prefix;
   logic [LEVELS-1:0][ROWS-1:0]                              init_suffix;
   logic [LEVELS-1:0][1:0]                                   init_base;
+  logic [LEVELS-1:0][1:0]                                   init_phase;
   logic [LEVELS-1:0][1:0]                                   init_top_bank;
   logic [LEVELS-1:0]                                        init_zero_first;
   logic [LEVELS-1:0][BANKS-1:0]                             init_has_row;
@@ -101,6 +104,7 @@ module cwl_scheduler
   logic [LEVELS-1:0][ROWS-1:0]                              position_init_prefix;
   logic [LEVELS-1:0][ROWS-1:0]                              position_init_suffix;
   logic [LEVELS-1:0][1:0]                                   position_init_base;
+  logic [LEVELS-1:0][1:0]                                   position_init_phase;
   logic [LEVELS-1:0][1:0]                                   position_init_top_bank;
   logic [LEVELS-1:0]                                        position_init_zero_first;
   logic [LEVELS-1:0][BANKS-1:0]                             position_init_has_row;
@@ -128,8 +132,8 @@ module cwl_scheduler
     logic [FIRST_BITS-1:0] first_column;
     logic                  all_zero;
     logic [ROWS-1:0]       in_crop;
+    logic [1:0]            slot;
     logic [1:0]            base;
-    logic [BANKS-1:0]      crop_count;
     for (int level = 0; level < LEVELS; level++) begin
       first_row = row_field(request_data, level);
       first_column = column_field(request_data, level);
@@ -141,32 +145,24 @@ module cwl_scheduler
         init_suffix[level][row] = !all_zero && crop_row > (FIRST_BITS + 1)'(CROP_SIZE - 1);
         in_crop[row] = !all_zero && !init_prefix[level][row] && !init_suffix[level][row];
       end
-      base = first_row[1:0] + 2'(level) + request_data[SLOT_LSB +: 2];
+      // The bank of row 0 of the tap block, in crop or not, is the base, and
+      // the first row's low bits give where the row groups start within the
+      // block. Rows ahead of the crop start the crop rows at crop row 0.
+      slot = request_data[SLOT_LSB +: 2];
+      base = bank_of(first_row[3:0], 2'(level), slot);
       init_base[level] = base;
-      init_top_bank[level] = first_row[FIRST_BITS-1] ? base - first_row[1:0] : base;
+      init_phase[level] = first_row[1:0];
+      init_top_bank[level] = first_row[FIRST_BITS-1] ? bank_of(4'd0, 2'(level), slot) : base;
       init_zero_first[level] = init_prefix[level][0] || init_suffix[level][0];
-      for (int count = 1; count <= BANKS; count++) begin
-        logic signed [FIRST_BITS-1:0] signed_row;
-        signed_row = $signed(first_row);
-        crop_count[count - 1] = !all_zero && signed_row >= $signed(FIRST_BITS'(count - ROWS))
-                             && signed_row <= $signed(FIRST_BITS'(CROP_SIZE - count));
-      end
-      for (int bank = 0; bank < BANKS; bank++) begin
-        logic [1:0] distance;
-        distance = 2'(bank) - init_top_bank[level];
-        init_has_row[level][bank] = crop_count[distance];
-      end
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [1:0] bank_class;
         bank_class = 2'(bank) - base;
         for (int index = 0; index < BANK_ROWS; index++) begin
-          init_bank[level][bank][index] = 1'b0;
-          for (int class_value = 0; class_value < BANKS; class_value++) begin
-            if (class_value + BANKS * index < ROWS && bank_class == 2'(class_value)) begin
-              init_bank[level][bank][index] = in_crop[class_value + BANKS * index];
-            end
-          end
+          logic [3:0] row;
+          row = class_row(first_row[1:0], bank_class, index);
+          init_bank[level][bank][index] = row < 4'(ROWS) && in_crop[row];
         end
+        init_has_row[level][bank] = |init_bank[level][bank];
       end
     end
   end
@@ -183,6 +179,7 @@ module cwl_scheduler
       position_init_prefix[position] = '0;
       position_init_suffix[position] = '0;
       position_init_base[position] = '0;
+      position_init_phase[position] = '0;
       position_init_top_bank[position] = '0;
       position_init_zero_first[position] = 1'b0;
       position_init_has_row[position] = '0;
@@ -192,6 +189,7 @@ module cwl_scheduler
           position_init_prefix[position] |= init_prefix[level];
           position_init_suffix[position] |= init_suffix[level];
           position_init_base[position] |= init_base[level];
+          position_init_phase[position] |= init_phase[level];
           position_init_top_bank[position] |= init_top_bank[level];
           position_init_zero_first[position] |= init_zero_first[level];
           position_init_has_row[position] |= init_has_row[level];
@@ -233,6 +231,7 @@ module cwl_scheduler
       .prefix_rows     (prefix_rows[position]),
       .suffix_rows     (suffix_rows[position]),
       .bank_base       (bank_base[position]),
+      .bank_phase      (bank_phase[position]),
       .live            (live[position]),
       .candidate       (candidate[position]),
       .oldest          (oldest[position]),
@@ -246,6 +245,7 @@ module cwl_scheduler
       .init_prefix_rows(position_init_prefix[position]),
       .init_suffix_rows(position_init_suffix[position]),
       .init_bank_base  (position_init_base[position]),
+      .init_bank_phase (position_init_phase[position]),
       .init_top_bank   (position_init_top_bank[position]),
       .init_zero_first (position_init_zero_first[position]),
       .init_has_row    (position_init_has_row[position]),
@@ -259,6 +259,7 @@ module cwl_scheduler
       .next_prefix_rows(next_prefix_rows[position]),
       .next_suffix_rows(next_suffix_rows[position]),
       .next_bank_base  (next_bank_base[position]),
+      .next_bank_phase (next_bank_phase[position]),
       .next_live       (next_live[position]),
       .next_candidate  (next_candidate[position]),
       .next_oldest     (next_oldest[position]),
@@ -296,6 +297,7 @@ module cwl_scheduler
         head_zero[target] <= next_head_zero[position];
       end
       bank_base[target] <= next_bank_base[position];
+      bank_phase[target] <= next_bank_phase[position];
     end
   end
 

@@ -9,6 +9,7 @@ module cwl_scheduler_position
   input  logic [ENTRIES-1:0][ROWS_PER_QUERY-1:0]      prefix_rows,
   input  logic [ENTRIES-1:0][ROWS_PER_QUERY-1:0]      suffix_rows,
   input  logic [ENTRIES-1:0][1:0]                     bank_base,
+  input  logic [ENTRIES-1:0][1:0]                     bank_phase,
   input  logic [ENTRIES-1:0]                          live,
   input  logic [BANKS-1:0]                            candidate,
   input  logic [BANKS-1:0][ENTRIES-1:0]               oldest,
@@ -22,6 +23,7 @@ module cwl_scheduler_position
   input  logic [ROWS_PER_QUERY-1:0]                   init_prefix_rows,
   input  logic [ROWS_PER_QUERY-1:0]                   init_suffix_rows,
   input  logic [1:0]                                  init_bank_base,
+  input  logic [1:0]                                  init_bank_phase,
   input  logic [1:0]                                  init_top_bank,
   input  logic                                        init_zero_first,
   input  logic [BANKS-1:0]                            init_has_row,
@@ -35,6 +37,7 @@ module cwl_scheduler_position
   output logic [ENTRIES-1:0][ROWS_PER_QUERY-1:0]      next_prefix_rows,
   output logic [ENTRIES-1:0][ROWS_PER_QUERY-1:0]      next_suffix_rows,
   output logic [ENTRIES-1:0][1:0]                     next_bank_base,
+  output logic [ENTRIES-1:0][1:0]                     next_bank_phase,
   output logic [ENTRIES-1:0]                          next_live,
   output logic [BANKS-1:0]                            next_candidate,
   output logic [BANKS-1:0][ENTRIES-1:0]               next_oldest,
@@ -51,16 +54,19 @@ module cwl_scheduler_position
     return {rows[2] && !rows[1] && !rows[0], rows[1] && !rows[0], rows[0]};
   endfunction
 
-  // Order two rows of one entry, each given by index and bank
-  function automatic logic row_below(logic [2:0] index, logic [2:0] other_index, logic [1:0] base, int bank,
-                                     int other);
+  // Offset from the first row of a bank's row, given one-hot by index
+  function automatic logic [3:0] bank_row(logic [2:0] index, logic [1:0] base, logic [1:0] phase, int bank);
     logic [1:0] bank_class;
-    logic [1:0] other_class;
     bank_class = 2'(bank) - base;
-    other_class = 2'(other) - base;
-    return (index[0] && (other_index[1] || other_index[2]))
-        || (index[1] && other_index[2])
-        || (|(index & other_index) && bank_class < other_class);
+    return index[0] ? class_row(phase, bank_class, 0)
+         : index[1] ? class_row(phase, bank_class, 1)
+         : class_row(phase, bank_class, 2);
+  endfunction
+
+  // Order two rows of one entry, each given by index and bank
+  function automatic logic row_below(logic [2:0] index, logic [2:0] other_index, logic [1:0] base,
+                                     logic [1:0] phase, int bank, int other);
+    return |index && |other_index && bank_row(index, base, phase, bank) < bank_row(other_index, base, phase, other);
   endfunction
 
   // Entry terms
@@ -133,15 +139,16 @@ module cwl_scheduler_position
         has_row[entry][bank] = |rows;
         more_rows[entry][bank] = (rows[0] && rows[1]) || (rows[1] && rows[2]);
         lowest_row[entry][bank] = lowest_bank_row(rows);
-        bank_row_number[entry][bank] = {lowest_row[entry][bank][2], lowest_row[entry][bank][1],
-                                        2'(bank) - bank_base[entry]};
+        bank_row_number[entry][bank] = bank_row(lowest_row[entry][bank], bank_base[entry], bank_phase[entry],
+                                                bank);
       end
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int other = 0; other < BANKS; other++) begin
           first_below[entry][bank][other] = row_below(lowest_row[entry][bank], lowest_row[entry][other],
-                                                      bank_base[entry], bank, other);
+                                                      bank_base[entry], bank_phase[entry], bank, other);
           next_below[entry][bank][other] = row_below({lowest_row[entry][bank][1:0], 1'b0},
-                                                     lowest_row[entry][other], bank_base[entry], bank, other);
+                                                     lowest_row[entry][other], bank_base[entry],
+                                                     bank_phase[entry], bank, other);
         end
       end
       zero_rows = prefix_rows[entry] | suffix_rows[entry];
@@ -394,6 +401,7 @@ module cwl_scheduler_position
         next_suffix_rows[entry] |= valid_suffix_rows;
       end
       next_bank_base[entry] = entry_write[entry] ? init_bank_base : bank_base[entry];
+      next_bank_phase[entry] = entry_write[entry] ? init_bank_phase : bank_phase[entry];
     end
   end
 
