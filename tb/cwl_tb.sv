@@ -28,6 +28,13 @@ module cwl_tb;
   localparam int LONE_LATENCY = 26;
   localparam real INTERVAL_LIMIT = 11.0;
   localparam int LATENCY_LIMIT = 30;
+  localparam int PAN_PATTERNS = 6;
+  // Warm each one-slot pan up for 60 queries and measure 120. The cycle model
+  // spends up to 45 queries at 12 cycles before such a pan settles into a
+  // pattern of 4 or 8 queries, set by the level pointer at the start, so a
+  // shorter warm-up or a span that is not a multiple of 8 reads high.
+  localparam int PAN_WARM_UP = 60;
+  localparam int PAN_MEASURED = 120;
 
   // Packet fields
   localparam int SLOT_LSB = 90;
@@ -375,7 +382,8 @@ module cwl_tb;
       return int'($signed(shadow[address][8 * column +: 8]));
     endfunction
 
-    function automatic void level_position(int pixel, int flow, int anchor, int shift, output int first, output int fraction);
+    function automatic void level_position(int pixel, int flow, int anchor, int shift, int centre, output int first,
+                                           output int fraction);
       int position;
       int level_pos;
       int whole;
@@ -384,7 +392,7 @@ module cwl_tb;
       level_pos = position >>> shift;
       whole = level_pos >>> 8;
       fraction = level_pos & 255;
-      origin = (anchor >>> shift) - model_centre;
+      origin = (anchor >>> shift) - centre;
       first = whole - origin - 4;
       if (first < FIRST_MIN) begin
         first = FIRST_MIN;
@@ -392,6 +400,15 @@ module cwl_tb;
       if (first > FIRST_MAX) begin
         first = FIRST_MAX;
       end
+    endfunction
+
+    // First row of a query at one level, under a given shift and centre
+    function automatic int packet_first_row(logic [QUERY_BITS-1:0] packet, int shift, int centre);
+      int first;
+      int fraction;
+      level_position(int'(packet[PIXEL_Y_LSB +: COORD_BITS]), int'($signed(packet[FLOW_Y_LSB +: FLOW_BITS])),
+                     int'(packet[ANCHOR_Y_LSB +: COORD_BITS]), shift, centre, first, fraction);
+      return first;
     endfunction
 
     function automatic void compute_window(logic [QUERY_BITS-1:0] packet, output logic [WINDOW_BITS-1:0] beats[WINDOW_ROWS]);
@@ -425,8 +442,8 @@ module cwl_tb;
       end
 
       for (int level = 0; level < LEVELS; level++) begin
-        level_position(pixel_x, flow_x, anchor_x, model_shift[level], first_column, fraction_x);
-        level_position(pixel_y, flow_y, anchor_y, model_shift[level], first_row, fraction_y);
+        level_position(pixel_x, flow_x, anchor_x, model_shift[level], model_centre, first_column, fraction_x);
+        level_position(pixel_y, flow_y, anchor_y, model_shift[level], model_centre, first_row, fraction_y);
 
         // Gather taps
         for (int i = 0; i < TAPS_PER_ROW; i++) begin
@@ -1256,8 +1273,22 @@ module cwl_tb;
 
   task automatic run_pan();
     int base;
+    int slot;
+    int centre;
+    int displacement;
+    int anchor_x;
+    int anchor_y;
+    int first;
     real measured;
+    real worst;
+    logic [QUERY_BITS-1:0] packet;
+    // Centre, displacement in pixels, anchor row mod 8, first rows of levels 0 to 3
+    int patterns[PAN_PATTERNS][3 + LEVELS] = '{'{1, 9, 7, 6, 2, 0, -1}, '{1, 10, 6, 7, 2, 0, -1},
+                                               '{2, 7, 1, 5, 2, 0, -1}, '{2, 5, 3, 3, 1, 0, -1},
+                                               '{3, 3, 1, 2, 1, 0, -1}, '{2, 6, 2, 4, 1, 0, -1}};
     prefill(32'h0000_ffff);
+
+    // Run a pan with slots in rotation
     core.query_mask = 32'h0000_ffff;
     set_kinds(0, 0, 1, 0, 0);
     core.query_gap_pct = 0;
@@ -1270,6 +1301,49 @@ module cwl_tb;
     $display("%s: query interval %0.2f cycles over 200 queries", core.test_name, measured);
     if (measured > INTERVAL_LIMIT) begin
       core.fail($sformatf("query interval %0.2f exceeds %0.1f", measured, INTERVAL_LIMIT));
+    end
+
+    // Run steady pans on one slot
+    worst = 0.0;
+    for (int pattern = 0; pattern < PAN_PATTERNS; pattern++) begin
+      centre = patterns[pattern][0];
+      displacement = patterns[pattern][1];
+      slot = core.random_range(0, 15);
+
+      // Set the reset shifts with the pattern's centre
+      wait_idle();
+      core.push_query(core.config_packet(0, 1, 2, 3, centre), 0);
+
+      // Queue identical pans and check their first rows
+      base = core.queries_accepted;
+      for (int index = 0; index <= PAN_WARM_UP + PAN_MEASURED; index++) begin
+        anchor_x = core.random_range(64, 4031);
+        anchor_y = 8 * core.random_range(8, 500) + patterns[pattern][2];
+        packet = core.query_packet(slot, anchor_x, anchor_y, 0, displacement <<< 8, anchor_x, anchor_y);
+        for (int level = 0; level < LEVELS; level++) begin
+          first = core.packet_first_row(packet, level, centre);
+          if (first != patterns[pattern][3 + level]) begin
+            core.fail($sformatf("bench error, pan pattern %0d query %0d: level %0d first row %0d, expected %0d", pattern,
+                                index, level, first, patterns[pattern][3 + level]));
+          end
+        end
+        core.push_query(packet, 0);
+      end
+
+      // Measure after the warm-up
+      wait_queries(base + PAN_WARM_UP + PAN_MEASURED + 1);
+      measured = interval(base + PAN_WARM_UP, base + PAN_WARM_UP + PAN_MEASURED);
+      if (measured > worst) begin
+        worst = measured;
+      end
+      $display("%s: one slot %0d, centre %0d, displacement %0d px, anchor row %0d mod 8, first rows %0d,%0d,%0d,%0d: %0.2f cycles over %0d queries",
+               core.test_name, slot, centre, displacement, patterns[pattern][2], patterns[pattern][3], patterns[pattern][4],
+               patterns[pattern][5], patterns[pattern][6], measured, PAN_MEASURED);
+    end
+    drain();
+    $display("FIGURE pan_one_slot_interval_cycles %0.2f", worst);
+    if (worst > INTERVAL_LIMIT) begin
+      core.fail($sformatf("one-slot pan interval %0.2f exceeds %0.1f", worst, INTERVAL_LIMIT));
     end
   endtask
 
