@@ -58,14 +58,18 @@ export CWL_PORT_CLOCK_RADIUS = 30
 # Hold margin from the route stage's estimate against sign-off, endpoint by
 # endpoint, on the first routed top with its own trunk: 8 ps covered the
 # 99th percentile of every kind of path (derived in the second top clock
-# tree record).
-export HOLD_SLACK_MARGIN = 8
+# tree record). Two more cover the 1.3 ps by which the scan hop's hold
+# differed between two builds of release 1.1 (runs/top_repeatability.rst).
+export HOLD_SLACK_MARGIN = 10
 
 # Nets from the middle channel to the east strip detour around the lanes,
 # and their routed slew came out up to 1.69 times the route stage's
 # estimate, so repair aims 45% under the limit (derived in the top data
 # slew record).
 export SLEW_MARGIN = 45
+
+# Global routing on one thread, so that builds repeat
+export PRE_GLOBAL_ROUTE_TCL = $(CWL_TOP_FLOW)/global_route_pre.tcl
 
 # Final report: M8 and M9 carry the supply straps, and the platform gives
 # them no resistance

@@ -26,7 +26,7 @@ case $stage in
     inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl $top/clock_tree_pre.tcl $top/clock_tree_post.tcl $top/clock_tree_report.tcl flow/common/port_clocks.tcl"
     previous=place ;;
   route)
-    inputs="flow/common/backend.mk"
+    inputs="flow/common/backend.mk $top/global_route_pre.tcl"
     previous=cts ;;
   final)
     inputs="flow/common/backend.mk $top/final_report_pre.tcl"
