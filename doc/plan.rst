@@ -489,7 +489,8 @@ You select a run with ``+test=NAME``.
      - Lone queries. Centred ones must return their last beat at exactly 26
        edges, and those off centre within 30.
    * - ``pan``
-     - A steady pan with slots in rotation, within 11 cycles a query.
+     - A steady pan with slots in rotation, then steady pans on one slot on
+       the model sweep's worst patterns, each within 11 cycles a query.
    * - ``config``
      - Configuration packets among queries.
    * - ``backpressure``
