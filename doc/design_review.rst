@@ -28,7 +28,8 @@ final netlists.
        no allocator does better than 12 cycles per query.
      - serious
      - Skew the bank by level, and by slot (DR9): bank =
-       (row + level + slot) mod 4, for reads and fills alike.
+       (row + level + slot) mod 4 up to release 1.1, then the mapping of
+       DR12, for reads and fills alike.
      - Bench ``workload`` (centred and random mix); model ``rates``
        (centred and random separately).
      - closed by bench ``workload`` at 10.06 cycles and model ``rates``
@@ -124,11 +125,13 @@ final netlists.
      - serious
      - The slot joins the skew. Consecutive queries of different slots then
        load different banks. A long run of one slot with one displacement
-       still needs up to 12 cycles, which is listed as open.
-     - Bench ``pan``; model ``rates`` (pan and pan on one slot).
-     - open. Bench ``pan`` meets the rate at 10.00 cycles with slots in
-       rotation, but one slot takes 12.00 cycles in model ``rates`` at
-       commit c669bc0, which stands in ``signoff/pending``.
+       needed up to 12 cycles with (row + level + slot) mod 4, and the
+       mapping changed after release 1.1 (DR12).
+     - Bench ``pan`` (slots in rotation, then one slot); model ``sweep``.
+     - closed in the model and the bench at commit 8718836: model ``sweep``
+       11.00 cycles at depths 4 and 2, bench ``pan`` 11.00
+       (:doc:`../runs/bank_mapping`). The release build of that commit had
+       not finished when this table was written.
    * - DR10
      - The DMA may refill a slot while an accepted query of that slot waits,
        and a buffered fill may be overtaken by a later query of its slot.
@@ -147,3 +150,55 @@ final netlists.
      - Bench ``credits`` (entries finishing together at many phases, then a
        long burst).
      - closed by bench ``credits``
+   * - DR12
+     - Level offsets 0, 2, 0, 2 keep 11 rows a bank only at crop centre 8;
+       centre 4, anchor row 0 mod 8 and +6 pixels give bank loads 8, 10,
+       12, 10.
+     - serious
+     - The model sweeps every crop centre, run of consecutive shifts,
+       displacement and anchor row, and bounds rows per bank over every
+       shift setting; the mapping is chosen by it.
+     - Model ``sweep`` and ``search``; bench ``pan`` on the sweep's worst
+       patterns.
+     - closed: the chosen mapping gives 11.00 cycles on every pan and 11
+       rows a bank or fewer at all 4,096 shift settings
+       (:doc:`../runs/bank_mapping`); bench ``pan`` 11.00
+   * - DR13
+     - Offsets shared between levels make three-way level collisions that
+       the allocator cannot resolve: about 11.7 cycles a query.
+     - serious
+     - The allocator rule stays; only mappings whose pans the present
+       allocator serves at 11.0 are accepted, at depths 4 and 2. The
+       scheduler's loop is checked by a synthesis of it alone at SS and by
+       the gather's build.
+     - Model ``sweep`` at depths 4 and 2; scheduler synthesis; the gather's
+       sign-off.
+     - open: the model shows the row-group mapping at 12.00 with 11 rows a
+       bank, and the chosen one at 11.00; the scheduler synthesis and the
+       gather's release build had not reported
+   * - DR14
+     - With two levels on one offset, a centred lone query conflicts with
+       itself and ends at cycle 27 or later.
+     - minor
+     - The chosen mapping gives every level its own offset (0, 2, 1, 3), so
+       the centred query stays conflict-free at 26 cycles.
+     - Model ``sweep`` (every first row -10 to 16 at all levels) and
+       ``latency``; bench ``latency``.
+     - closed: conflict-free lone queries at 26 (margin 4), the latency
+       table at 30 as before; bench ``latency`` 26
+   * - DR15
+     - The plan stated the bank mapping in three places with a stale
+       formula.
+     - minor
+     - The mapping is stated once, in the plan's Banks step, and the RTL
+       takes it from one function (``bank_of`` in ``cwl_pkg``).
+     - Bench ``timing`` against the model's edges; every bench run.
+     - closed by bench ``timing`` at commit 8718836
+   * - DR16
+     - Changing a released block leaves the head unable to build the
+       release.
+     - minor
+     - Each release is named by its commit and rebuilt from it; the change
+       is a new release built by the same scripts.
+     - README and :doc:`integration` (Handover note).
+     - closed in the text; release 1.2's build not finished

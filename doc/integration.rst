@@ -401,7 +401,7 @@ your library.
 Handover note
 -------------
 
-Release 1.1 (tag ``v1.1``) is **signed off**. It was built by one
+Release 1.1 is **signed off**. It was built by one
 ``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit 73db046
 with an empty build folder (``runs/signoff_73db046.rst``), which gave
 SIGNOFF PASS for ``cwl_lane``, ``cwl_gather`` and ``cwl_top``; ``signoff
@@ -409,15 +409,24 @@ run --release`` on the same build gave SIGNOFF PASS at each of the three
 levels. Flat timing of the whole engine met setup (+8.5 ps at SS) and hold
 (+1.7 ps at FF) in both modes, every scan chain shifted, and the four-state
 reset check, the floorplan, scan and Vt check and the hand-off checks
-passed. The tag stands on the commit that records the build; the design
-files are those of 73db046. Take the hand-off views from a ``make signoff``
-of that tag.
+passed. The build is recorded in commit bb7523d. To rebuild release 1.1,
+check out commit 73db046 and run ``make -j2 NUM_CORES=7 signoff`` with an
+empty build folder; take the hand-off views from that build.
+
+The repository's head is not a release. It changes the gather's bank
+mapping (``doc/plan.rst``, Banks) so that a steady pan on one slot meets
+11 cycles a query (``runs/bank_mapping.rst``), and makes the top's global
+routing repeat (``runs/top_repeatability.rst``). No sign-off build of it has
+finished, so it becomes release 1.2 only once one ``make signoff`` from a
+clean checkout passes at every level. Ports, constraints and budgets are
+those of release 1.1.
 
 What a user should still know:
 
-- One requirement is missed: a steady pan on one slot takes 12 cycles per
-  query against 11.0 in the model (DR9, ``signoff/pending``). The bench's
-  workload meets the rate at 10.06 cycles.
+- Release 1.1 misses one requirement: a steady pan on one slot takes 12
+  cycles per query against 11.0 (DR9). The head meets it at 11.00 in the
+  model and the bench, but is not signed off. The bench's workload meets
+  the rate at 10.06 cycles in release 1.1.
 - The top's worst hold path, a scan hop inside the window merge, holds by
   1.7 ps at FF, in the top's sign-off and in flat timing alike.
 - Every timing figure through the SRAMs and register files rests on their
@@ -431,10 +440,10 @@ kept as the record of how the misses were closed.
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 (tag ``v1.0``) is **not signed off**. It was built by one
-``make signoff`` from a clean checkout of commit 9a5bd28
-(``runs/release_1_0.rst``), which gave SIGNOFF PASS for the lane and
-SIGNOFF OPEN for the top, whose only open check follows the gather. The
+Release 1.0 is **not signed off**. It was built by one
+``make signoff`` from a clean checkout of commit 9a5bd28, and recorded in
+commits a7775e7 and 0ab56ec (``runs/release_1_0.rst``), which gave SIGNOFF
+PASS for the lane and SIGNOFF OPEN for the top, whose only open check follows the gather. The
 misses stand in ``signoff/pending``:
 
 .. list-table::
@@ -540,8 +549,8 @@ mode and port skew 50.2 ps at ``gen_return[0]``'s ``ret_valid``. The top
 then passes every check but levels, with setup +47.1 ps and hold +8.1 ps,
 and flat timing misses hold by 1.2 ps from lane 3's row registers into the
 window merge. Its hand-off views are written by the same ``make signoff``;
-no release has been tagged from it, so the views handed over remain those of
-release 1.0 unless you take this build.
+it is no release, so the views handed over remained those of release 1.0
+unless you took this build.
 
 Commit 257c86e adds the gather's port register moves in the tree stage, a
 larger hold margin on its scan inputs in the flow, a threshold-voltage ECO
@@ -550,8 +559,7 @@ lanes in the top's flow. Its ``make signoff`` from a clean checkout
 (``runs/signoff_257c86e.rst``) gives SIGNOFF PASS for the lane and the
 gather. The top fails port skew only (52.3 ps against 44.4 ps on 3 window
 merge registers), and flat timing meets func mode and misses hold in scan
-mode by 13.8 ps on 7 paths from ``scan_en``. No release has been tagged
-from it either.
+mode by 13.8 ps on 7 paths from ``scan_en``. It is no release either.
 
 Commit 73db046 gives the top's late port registers a leaf buffer of their
 own in the tree stage, and the top's flow repairs ``scan_en`` against
@@ -559,4 +567,4 @@ own in the tree stage, and the top's flow repairs ``scan_en`` against
 clean checkout (``runs/signoff_73db046.rst``) gives SIGNOFF PASS for the
 lane, the gather and the top, and flat timing is met in both modes (setup
 +8.5 ps at SS, hold +1.7 ps at FF).
-Release 1.1 is tagged on the commit that records it.
+This build is release 1.1, recorded in commit bb7523d.

@@ -114,5 +114,5 @@ building, the gather's and the top's after ``make signoff`` ended). Under
 
 The gather's clocks item is the stale pending row described above; its
 slack item is the fill-input setup miss, and the top fails only its levels
-check, which follows the gather. Release 1.0 is this build, tagged
-``v1.0``, and is not signed off.
+check, which follows the gather. Release 1.0 is this build of 9a5bd28,
+and is not signed off.

@@ -115,7 +115,7 @@ its own ``--out`` (the lane and the gather side by side, then the top):
    SIGNOFF PASS cwl_gather: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cwl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The build is release 1.1 (tag ``v1.1`` on the commit that records it).
+The build is release 1.1, recorded in commit bb7523d.
 The routed pictures ``cwl_top_route.png``, ``cwl_gather_route.png`` and
 ``cwl_lane_route.png`` were drawn from this build (``make
 route-picture-LEVEL``, halved and reduced to 128 colours).

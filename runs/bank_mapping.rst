@@ -1,0 +1,164 @@
+Bank mapping for a steady pan on one slot
+=========================================
+
+Release 1.1 (design commit 73db046) missed one requirement: a steady pan of
+queries on one slot took 12.00 cycles a query in the model against 11.0. This
+record judges bank mappings with the cycle model before any RTL change. The
+allocator rule is the present one in every candidate (``doc/plan.rst``,
+Scheduler). Figures come from ``python3 model/cwl_model.py sweep MAPPING``,
+``rates MAPPING``, ``latency MAPPING`` and ``search`` at commit dbcf819,
+with the mappings named as in ``model/bank_mapping.py``.
+
+The sweep runs every steady pan on one slot: crop centres 0 to 15, the
+reset shifts and every run of consecutive shifts up to 4 to 7, displacements
+from -12 to +12 pixels in quarter-pixel steps, and every anchor row (modulo
+8 at the reset shifts, modulo 128 at the largest). These 384,896 pans give
+877 distinct sets of first rows, and each set runs as a stream of 1,500
+identical queries at depths 4 and 2. The interval is the mean of the
+repeating pattern of acceptance gaps after query 500, since a window that is
+not a whole number of periods reads a few thousandths high or low. The
+sweep also runs every lone query over first rows -10 to 16 at all four levels
+(531,441 sets), and bounds the rows a bank serves in one query over all 4,096
+shift settings.
+
+Candidates
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 12 16 16
+
+   * - Mapping, bank of row r of level n in slot s (mod 4)
+     - Worst pan, depth 4 and 2
+     - Worst pattern
+     - Bound over 4,096 settings
+     - Latency table, centred query
+     - Verdict
+   * - release 1.1: r + n + s
+     - 12.00, 12.00
+     - first rows 7, 2, 0, -1 (centre 1, +10.00 px, anchor row 6), bank
+       loads 9, 8, 9, 12
+     - 12 at 2,988 settings
+     - 30, 26
+     - before
+   * - 1. row group: r + 2(r[2] xor n[0]) + s
+     - 12.00, 12.00
+     - first rows 6, 2, 0, -1 (centre 1, +9.00 px, anchor row 7), loads
+       11, 11, 9, 8: the allocator leaves level 2 three queries behind
+     - 12 at 1,648 settings
+     - 31, 29
+     - fails
+   * - 2. row group with level offsets: r + 2(r[2] xor n[0]) + n[1] + s
+     - 12.00, 12.00
+     - first rows 2, 1, 1, 0 (centre 4, +2.00 px, anchor row 2), loads
+       10, 8, 10, 12
+     - 12 at 2,988 settings
+     - 30, 26
+     - fails
+   * - 3. group skew: r - r[3:2] + n + s
+     - 11.00, 11.00
+     - first rows 6, 2, 0, -1 at 11.00
+     - 11 at every setting
+     - 31, 26
+     - fails the latency table
+   * - 4. r + r[3:2] + 2n[0] + n[1] + s
+     - 11.00, 11.00
+     - 11.00 on several sets
+     - 12 at 2,144 settings
+     - 30, 26
+     - passes
+   * - 5. r - r[3:2] + 2n[0] + n[1] + s
+     - 11.00, 11.00
+     - first rows 6, 2, 0, -1 (centre 1, +9.00 px, anchor row 7), loads
+       10, 11, 9, 9
+     - 11 at every setting
+     - 30, 26
+     - passes, chosen
+
+Candidate 1 keeps every bank at 11 rows a query at the consecutive shifts,
+but the allocator does not find the grants. On first rows 6, 2, 0, -1, banks
+0 and 1 each serve 11 rows, and level 2, whose remaining rows all lie in
+those banks, loses them to the other levels until it holds the oldest entry
+three queries back and the window fills. Its levels 0 and 2 (and 1 and 3)
+share offsets, so a centred lone query conflicts with itself and ends at
+29 cycles. Candidate 2 gives every level its own offset and so keeps the
+centred query at 26, but brings back 12 rows a bank.
+
+Candidates 3 to 5 came from ``search``, which takes every rotation of each
+group of four rows, bank = (r[1:0] + a[n] + b[n] r[3:2] + s) mod 4, with
+a[0] = 0 (16,384 mappings). Each of them keeps the SRAM address
+{s[3:0], n, r[3:2]} unique. The search keeps the 37 whose rows per bank stay
+at 11 or fewer over every pan, then runs each through the sweep's pans at
+depth 4 and the latency table. Three of the 37 meet both (11.00 cycles and
+30 cycles). Of the 37, 16 reach 11.00 on every pan, 5 reach 11.08 to 11.20
+and 16 reach 12.00. Candidate 5 is chosen over candidate 4 because its bound is 11 rows at every shift
+setting that the configuration allows, not only at consecutive shifts.
+
+Candidate 5 against the acceptance lines
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Release 1.1
+     - Candidate 5
+   * - Worst steady pan on one slot, depth 4 and 2
+     - 12.00, 12.00
+     - 11.00, 11.00
+   * - centred, random, mixed, pan, pan_uniform at depth 4
+     - 10.00, 10.01, 10.00, 10.00, 10.02
+     - 10.00, 10.00, 10.00, 10.00, 10.00
+   * - The same at depth 2
+     - 10.00, 10.04, 10.03, 10.00, 10.06
+     - 10.00, 10.02, 10.01, 10.00, 10.00
+   * - Latency table (level 0 from -10 to 16), worst
+     - 30 (margin 0)
+     - 30 (margin 0)
+   * - Lone queries without a conflict between levels, worst
+     - 26 (margin 4)
+     - 26 (margin 4)
+   * - Lone queries with levels in conflict, worst
+     - 32
+     - 34
+   * - Rows a bank serves, over 4,096 shift settings
+     - 12 at 2,988 settings
+     - 11 or fewer at every setting
+
+The requirement bounds latency without bank conflicts, and the centred query
+is conflict-free under candidate 5 (levels take offsets 0, 2, 1 and 3). The
+latency table moves level 0 while levels 1 to 3 stay at row 4, so many of
+its queries meet in a bank; its worst stays at 30 cycles. With release 1.1's
+mapping the latency command's own sample of independent first rows reached
+31 cycles on such a query and the command reported a miss, which no
+document listed. It now judges the conflict-free queries against the bound
+and reports the others apart.
+
+Loop depth
+----------
+
+The allocator's rule does not change. The scheduler's pending state per
+entry and level gains the first row's two low bits, and the order of two
+banks' rows comes from a 48-entry table (``CLASS_ROWS`` in ``cwl_pkg``)
+instead of a comparison of indices and bank classes. A synthesis of the
+scheduler alone at SS, comparing its grant loop with release 1.1's, was
+started and had not reported when this record was written. The sign-off
+build of the gather is the measure of whether the loop closes.
+
+Bench
+-----
+
+The ``pan`` run adds six steady pans on one slot on the sweep's worst
+patterns, warmed up for 60 queries and measured over 120, since a pan
+settles into a pattern of 4 or 8 queries only after up to 45 queries:
+
+.. code-block:: text
+
+   pan: one slot 3, centre 1, displacement 9 px, anchor row 7 mod 8, first rows 6,2,0,-1: 11.00 cycles over 120 queries
+   pan: one slot 6, centre 2, displacement 7 px, anchor row 1 mod 8, first rows 5,2,0,-1: 11.00 cycles over 120 queries
+   FIGURE pan_one_slot_interval_cycles 11.00
+
+On release 1.1's RTL the same run prints 12.00 on five of the six patterns
+and fails (``BENCH FAIL: pan, edge 16332: one-slot pan interval 12.00
+exceeds 11.0``). The other runs pass on the new RTL, ``timing`` among them,
+whose acceptance and beat edges come from the model with the new mapping.

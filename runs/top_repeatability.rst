@@ -1,0 +1,81 @@
+Top: repeatability between builds
+=================================
+
+Two clean builds of release 1.1's design files (73db046) gave the top
+different figures, while the lane and the gather matched to the last digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Hold at FF (scan hop ``read_pointer`` into ``write_pointer``'s SI)
+     - Setup at SS
+   * - Sign-off build (``signoff_73db046.rst``)
+     - +1.7 ps
+     - +54.6 ps
+   * - Another clean build of bb7523d
+     - +3.0 ps
+     - +53.7 ps
+   * - Development build of 73db046
+     - +3.0 ps
+     -
+
+Finding the first stage that differs
+------------------------------------
+
+The stage databases of the sign-off build, the development build and a
+third run of the top alone on the sign-off build's partition views (seven
+threads each, ``NUM_CORES=7``) were compared by checksum and, where they
+differed, by a DEF written from each and by the global-route guides of every
+net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Sign-off build
+     - Development build
+     - Third run
+   * - 1_synth.odb to 4_cts.odb
+     - equal
+     - equal
+     - equal
+   * - 5_1_grt.odb, placement and netlist (DEF)
+     - equal
+     - equal
+     - equal
+   * - 5_1_grt.odb, guides
+     - 3 nets differ
+     - reference
+     - equal to the development build
+   * - 5_route.odb, 6_final.def
+     - differ
+     - reference
+     - equal to the development build
+
+The synthesized netlists differ only in source paths inside attributes. The
+first difference is in global routing (``5_1_grt``): the sign-off build's
+guides differ on three nets (``_03521_``, ``_06163_`` and a clock net of
+the query unit's buffer), while its repair logs match the others line for
+line. The detailed route then follows those guides, and the scan hop's hold
+with it. The three 5_1_grt databases also differ from each other in their
+checksums even where the guides agree.
+
+Two global routes of the sign-off build's 4_cts.odb on one thread
+(``NUM_CORES=1``) gave bit-identical 5_1_grt databases, with the same guides
+as the development build, in 605 and 608 s against 224 to 235 s on seven
+threads.
+
+Fix
+---
+
+- The top's global routing runs on one thread
+  (``flow/cwl_top/global_route_pre.tcl``), so that the stage repeats. The
+  detailed route keeps seven threads, and two of them from equal guides
+  gave equal results above.
+- The top's hold margin in the flow rises from 8 to 10 ps, which covers the
+  1.3 ps spread measured on the scan hop.
+
+Not yet run: a full clean build with both changes, and a second one to show
+that the top repeats from end to end. The partitions were not examined,
+since they matched to the last digit.

@@ -11,20 +11,28 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-**Signed off at every level.** One `make -j2 NUM_CORES=7 signoff` from a
-clean checkout of commit 73db046 with an empty build folder
+**Releases.** Release 1.1, built from commit 73db046 and recorded in
+bb7523d, is signed off at every level: one `make -j2 NUM_CORES=7 signoff`
+from a clean checkout of 73db046 with an empty build folder
 (`runs/signoff_73db046.rst`) gave SIGNOFF PASS for the lane, the gather
-partition and the top. In the same run flat timing was met in both modes,
-every scan chain shifted, the four-state reset check and the floorplan,
-scan and Vt check passed, and the hand-off views were written and checked.
-`signoff run --release` on the same build gave SIGNOFF PASS at each
-level, and the build is release 1.1 (tag `v1.1`; `doc/integration.rst`,
-Handover note).
-One requirement is still missed and listed in `signoff/pending`: a steady
-pan on one slot takes 12 cycles per query against 11 in the model (DR9);
-the bench workload meets the rate at 10.06. The top's hold margin is thin
-(+1.7 ps at FF on one scan hop), and the memories' figures rest on
-typical-only views (see Open items).
+partition and the top, flat timing was met in both modes, every scan chain
+shifted, the four-state reset check and the floorplan, scan and Vt check
+passed, and `signoff run --release` gave SIGNOFF PASS at each level.
+Release 1.0 was built from commit 9a5bd28 and recorded in a7775e7 and
+0ab56ec (not signed off). Rebuild a release by checking out its build
+commit and running `make -j2 NUM_CORES=7 signoff` with an empty build
+folder (`doc/integration.rst`, Handover note).
+
+**Head: release 1.2 in progress, not signed off.** Release 1.1 missed one
+requirement: a steady pan on one slot took 12.00 cycles per query against
+11.0. Commit 8d7f98c changes the gather's bank mapping for reads and fills
+(`doc/plan.rst`, Banks), chosen with the cycle model
+(`runs/bank_mapping.rst`): every steady pan on one slot now takes 11.00
+cycles in the model and in the bench. Commit 042c63c makes the top's
+global routing repeat between builds (`runs/top_repeatability.rst`). The
+sign-off build of commit 8718836 had not finished when this was written,
+so every physical figure below is release 1.1's, and the head's gather and
+top have not been closed.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -34,16 +42,16 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the sign-off build of commit 73db046 (`make -j2
-NUM_CORES=7 signoff`, `runs/signoff_73db046.rst`) unless its source says
-otherwise. Paths that touch the SRAMs and register files rest on their
+Every figure comes from the sign-off build of commit 73db046 (release 1.1,
+`make -j2 NUM_CORES=7 signoff`, `runs/signoff_73db046.rst`) unless its
+source says otherwise; the two rate rows come from commit 8718836. Paths that touch the SRAMs and register files rest on their
 typical-only views, and the top's own sign-off times the partitions by
 their abstracts, so those figures are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
-| Sustained rate, steady pan of one slot | at most 11.0 | 12.00 (miss) | model `rates`, `pan_one_slot`; DR9 |
+| Sustained rate, steady pan of one slot | at most 11.0 | 11.00 at 8718836 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
 | Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +54.6 ps; flat +8.5 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
 | Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +1.7 ps; flat +1.7 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
@@ -128,8 +136,18 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- A steady pan on one slot takes 12 cycles per query against 11.0 (DR9),
-  listed in `signoff/pending`.
+- Release 1.2 (the head) is not built or signed off: the gather with the
+  new bank mapping and the top on it have not been closed, and the
+  scheduler's grant loop has not been compared with release 1.1's by a
+  synthesis of it alone (DR13). Until then the head's mutants and coverage
+  rest on CI.
+- Lone queries whose levels meet in a bank can take up to 34 cycles (32
+  with release 1.1's mapping); the 30-cycle bound holds for queries without
+  bank conflicts, which the model shows at 26 (`runs/bank_mapping.rst`).
+- Release 1.1's top hold on the scan hop differed between clean builds
+  (+1.7 and +3.0 ps) because global routing on seven threads did not
+  repeat; the top now routes globally on one thread with 2 ps more hold
+  margin, which no full build has yet shown (`runs/top_repeatability.rst`).
 - The top's worst hold path, the scan hop from the window merge's
   `read_pointer` into `write_pointer`, holds by 1.7 ps at FF in the top's
   sign-off and in flat timing; `read_pointer` is now clocked about 60 ps
