@@ -174,8 +174,10 @@ final netlists.
      - Model ``sweep`` at depths 4 and 2; scheduler synthesis; the gather's
        sign-off.
      - open: the model shows the row-group mapping at 12.00 with 11 rows a
-       bank, and the chosen one at 11.00; the scheduler synthesis and the
-       gather's release build had not reported
+       bank, and the chosen one at 11.00. The scheduler synthesis
+       (``scripts/scheduler_depth.sh``) gives the new loop 13 levels, as
+       before, but 564 ps against 448 ps, and fails; the gather's build
+       had not finished
    * - DR14
      - With two levels on one offset, a centred lone query conflicts with
        itself and ends at cycle 27 or later.

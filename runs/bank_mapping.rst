@@ -140,10 +140,32 @@ Loop depth
 The allocator's rule does not change. The scheduler's pending state per
 entry and level gains the first row's two low bits, and the order of two
 banks' rows comes from a 48-entry table (``CLASS_ROWS`` in ``cwl_pkg``)
-instead of a comparison of indices and bank classes. A synthesis of the
-scheduler alone at SS, comparing its grant loop with release 1.1's, was
-started and had not reported when this record was written. The sign-off
-build of the gather is the measure of whether the loop closes.
+instead of a comparison of indices and bank classes. ``scripts/scheduler_depth.sh``
+synthesizes the scheduler alone with the gather's synthesis settings (WC
+corner, RVT LVT SLVT, ``abc -D 888``), times it at SS with an ideal clock,
+no wires and ports at 0 ps, and compares the loop through the window state
+of two RTL folders (release 1.1's from commit bb7523d, and commit 8718836):
+
+.. code-block:: text
+
+   old: 12331 cells, 1484.6 um2
+     window   path  448.3 ps, slack  409.8 ps, 13 levels, top[2]$_SDFF_PP0_ -> oldest[44]$_SDFF_PP0_
+   new: 18018 cells, 2107.0 um2
+     register path  564.4 ps, slack  295.4 ps, 13 levels, bank_base[17]$_DFF_P_ -> prefer[30]$_SDFF_PP0_
+   loop levels: old 13, new 13, budget about 20
+   loop delay:  old 448.3 ps, new 564.4 ps, allowed up to old + 5 ps
+   verdict: FAIL
+
+The loop keeps 13 cell levels but is 116 ps slower, and the scheduler has
+46% more cells. The new worst path starts at an entry's base bank, looks up
+the table, compares two 4-bit row offsets and ends at the ``prefer`` update,
+where release 1.1's loop ran from ``top`` through the allocator chain. With
+the folders swapped the script passes with the same figures. So candidate
+5's RTL as landed does not meet this acceptance line by delay, and whether
+the placed gather still closes is open: its sign-off build had not finished.
+Storing each bank's row offsets in the entry at decode time, instead of
+looking them up from the base bank every cycle, would take the table out of
+the loop. That has not been tried.
 
 Bench
 -----

@@ -137,9 +137,11 @@ the partition (`flow/README.rst`, Hand-off views).
 ## Open items
 
 - Release 1.2 (the head) is not built or signed off: the gather with the
-  new bank mapping and the top on it have not been closed, and the
-  scheduler's grant loop has not been compared with release 1.1's by a
-  synthesis of it alone (DR13). Until then the head's mutants and coverage
+  new bank mapping and the top on it have not been closed. A synthesis of
+  the scheduler alone at SS gives its grant loop 13 cell levels, as in
+  release 1.1, but 116 ps more delay and 46% more cells
+  (`scripts/scheduler_depth.sh`, `runs/bank_mapping.rst`; DR13), so the
+  gather may not close as the RTL stands. The head's mutants and coverage
   rest on CI.
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
   with release 1.1's mapping); the 30-cycle bound holds for queries without
