@@ -5,7 +5,8 @@ import os
 import random
 import tempfile
 
-from performance import lone_latency, offset_packets, sustained_interval
+from bank_mapping import conflict_free
+from performance import level_rows_request, lone_latency, offset_packets, sustained_interval
 from timing_model import Engine
 from timing_vectors import timing_edges, write_timing_vectors
 from vectors import write_vectors
@@ -103,7 +104,12 @@ def check_configuration_order():
 
 
 def check_lone_latency():
-    assert lone_latency(4, offset_packets()) == 26
+    # A centred query needs no bank twice at one row index, so it meets the
+    # budget to the edge. The table's queries may conflict between levels.
+    rows = (4, 4, 4, 4)
+    assert conflict_free(rows)
+    query = encode_query(0, 0, 0, 0, 0, 0, 0)
+    assert lone_latency(4, [query], requests=[level_rows_request(0, rows)]) == 26
     for offset in range(-10, 17):
         assert lone_latency(4, offset_packets(row_offset=offset)) <= 30
 
