@@ -13,7 +13,7 @@ from window_model import (
 )
 
 DEPTH = 4
-PACKET_COUNT = 160
+PACKET_COUNT = 240
 EDGE_COUNT = 4096
 PACKET_SEED = 0x71AE
 READY_SEED = 0x4EAD
@@ -120,6 +120,18 @@ def timing_packets():
                           offset_x=burst.randint(-13, 11), offset_y=burst.randint(-13, 11),
                           flow_x=burst.randrange(256), flow_y=burst.randrange(256)))
     add(encode_configuration((0, 1, 2, 3), 8))
+
+    # Steady pans on one slot at the sweep's worst patterns, then scattered rows at every phase
+    for centre, displacement, anchor_row in ((1, 9, 7), (2, 7, 1), (2, 5, 3), (1, 10, 6)):
+        add(encode_configuration((0, 1, 2, 3), centre))
+        slot = generator.randrange(16)
+        for index in range(8):
+            anchor_x = generator.randrange(64, 4032)
+            anchor_y = 8 * generator.randrange(8, 500) + anchor_row
+            add(encode_query(slot, anchor_x, anchor_y, 0, displacement << 8, anchor_x, anchor_y))
+    add(encode_configuration((0, 1, 2, 3), 8))
+    for index in range(40):
+        add(scattered_query(generator, generator.randrange(16)))
 
     # Queries under receiver stalls
     stalled = len(packets)
