@@ -13,7 +13,7 @@ from window_model import (
 )
 
 DEPTH = 4
-PACKET_COUNT = 240
+PACKET_COUNT = 256
 EDGE_COUNT = 4096
 PACKET_SEED = 0x71AE
 READY_SEED = 0x4EAD
@@ -132,6 +132,10 @@ def timing_packets():
     add(encode_configuration((0, 1, 2, 3), 8))
     for index in range(40):
         add(scattered_query(generator, generator.randrange(16)))
+
+    # Lone queries whose first rows take every phase, so a row granted out of order shows in their beats
+    for index in range(12):
+        add(edge_query(generator, generator.randrange(16)), LONE_GAP)
 
     # Queries under receiver stalls
     stalled = len(packets)

@@ -167,6 +167,41 @@ Storing each bank's row offsets in the entry at decode time, instead of
 looking them up from the base bank every cycle, would take the table out of
 the loop. That has not been tried.
 
+Gather build (not finished)
+---------------------------
+
+A clean ``make -j2 NUM_CORES=7 signoff`` of commit 8718836 was started at
+14:34 UTC and could not finish in the session. Its gather stages, against
+the sign-off build of release 1.1 (``signoff_73db046.rst``), read from the
+flow's own logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gather, flow estimate
+     - Release 1.1 (73db046)
+     - Head (8718836)
+   * - Cells after synthesis
+     - 26,376
+     - 32,377
+   * - Instances at global route
+     - 36,056
+     - 44,016
+   * - Setup after the tree stage's repair (margin 20 ps)
+     - +20.6 ps
+     - -26.9 ps, 123 endpoints (request buffer clock gate enables)
+   * - Hold buffers in the tree stage
+     - 2,435
+     - 2,751
+   * - Setup after global route repair
+     - +20.2 ps
+     - +2.4 ps, 5 endpoints under the margin
+       (``u_request_buffer.u_fifo.g_entry[1].u_gate.u_icg/ENA``)
+
+The head's gather therefore enters detailed routing 18 ps closer to the
+limit than release 1.1's did, whose sign-off setup then came out at
++8.5 ps. Whether it closes is open.
+
 Bench
 -----
 

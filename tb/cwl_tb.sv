@@ -21,7 +21,7 @@ module cwl_tb;
   localparam int RESET_OFFSET_LAST = 30;
   localparam int EXTREME_PACKETS = 64;
   localparam int EXTREME_BEATS = EXTREME_PACKETS * WINDOW_ROWS;
-  localparam int TIMING_PACKETS = 240;
+  localparam int TIMING_PACKETS = 256;
   localparam int TIMING_EDGES = 4096;
   localparam int TIMING_BEATS = TIMING_PACKETS * WINDOW_ROWS;
   localparam int TIMING_ENTRY_BITS = DELAY_BITS + QUERY_BITS;
