@@ -256,3 +256,22 @@ SIGNOFF_CORES=3``) also pass, with the same survivors and 100% line and
 branch coverage at every level, and ``tests/xcheck/run_xcheck.sh`` passes
 (``no unknown control output, 9 beats``). The gate-level runs (``gatesim``)
 were not run, because they need the synthesized and final netlists.
+
+Gather mutants after the bank mapping change (open miss)
+--------------------------------------------------------
+
+On commit 3d6307f, ``signoff run signoff/cwl_gather.toml --only
+design,bench,mutants -j 5`` fails its mutants check: 23 of 30 caught
+(76.7% against at least 85%). Five of the seven survivors lie in the new
+row-order table of the scheduler (``class_row`` in ``cwl_pkg``, line 86,
+and ``bank_row`` in ``cwl_scheduler_position.sv``, line 62), in the
+``first_below`` and ``next_below`` terms that order two banks' rows for the
+``prefer`` update. The other two are the clock-gate test enable and the fill
+FIFO's write pointer, survivors before too. Lengthening the cycle-exact
+``timing`` stream with one-slot pans and scattered queries (commit 0e20c03)
+and with twelve lone near-edge queries (3d6307f) caught none of the five.
+In all three runs the equivalence proofs were stopped by the memory limit
+(``yosys exited with -9``) while a sign-off build ran beside them, so none
+of the survivors has been proved or disproved equivalent. This miss stands
+until a test catches them or a proof shows that they change no output; CI's
+``bench-cwl_gather`` fails on it in the meantime.

@@ -141,8 +141,10 @@ the partition (`flow/README.rst`, Hand-off views).
   the scheduler alone at SS gives its grant loop 13 cell levels, as in
   release 1.1, but 116 ps more delay and 46% more cells
   (`scripts/scheduler_depth.sh`, `runs/bank_mapping.rst`; DR13), so the
-  gather may not close as the RTL stands. The head's mutants and coverage
-  rest on CI.
+  gather may not close as the RTL stands.
+- The gather's mutants check fails on the head: 23 of 30 caught against 26,
+  five survivors in the new row-order table (`runs/mutants.rst`), so CI's
+  `bench-cwl_gather` fails until a better test catches them.
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
   with release 1.1's mapping); the 30-cycle bound holds for queries without
   bank conflicts, which the model shows at 26 (`runs/bank_mapping.rst`).
