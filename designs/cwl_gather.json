@@ -1,6 +1,7 @@
 {
   "top": "cwl_gather",
   "files": [
+    "rtl/cwl_bank_pkg.sv",
     "rtl/cwl_pkg.sv",
     "rtl/cwl_bank.sv",
     "rtl/cwl_clock_gate.sv",

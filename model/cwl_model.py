@@ -32,6 +32,7 @@ USAGE = """usage:
   python3 model/cwl_model.py search
   python3 model/cwl_model.py vectors OUTDIR
   python3 model/cwl_model.py timing OUTDIR
+  python3 model/cwl_model.py bankpkg FILE
   python3 model/cwl_model.py selftest"""
 
 
@@ -58,6 +59,10 @@ def main(arguments):
     if command == "timing" and len(arguments) == 2:
         from timing_vectors import write_timing_vectors
         write_timing_vectors(arguments[1])
+        return 0
+    if command == "bankpkg" and len(arguments) == 2:
+        from bank_package import write_bank_package
+        write_bank_package(arguments[1])
         return 0
     if command == "selftest" and len(arguments) == 1:
         from selftest import run_selftest

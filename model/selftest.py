@@ -6,6 +6,7 @@ import random
 import tempfile
 
 from bank_mapping import conflict_free
+from bank_package import package_text
 from performance import level_rows_request, lone_latency, offset_packets, sustained_interval
 from timing_model import Engine
 from timing_vectors import timing_edges, write_timing_vectors
@@ -145,6 +146,11 @@ def check_timing_vectors_current():
             assert filecmp.cmp(os.path.join(directory, name), committed, shallow=False), name
 
 
+def check_bank_package_current():
+    with open(os.path.join(REPOSITORY, "rtl", "cwl_bank_pkg.sv")) as committed:
+        assert committed.read() == package_text(), "rtl/cwl_bank_pkg.sv differs from model/bank_package.py"
+
+
 def check_timing_stream():
     # Start with a lone centred query, keep configuration packets back to back, and back up the query port
     _, gaps, _, accepts, beats = timing_edges()
@@ -165,6 +171,7 @@ CHECKS = [
     check_centred_rate,
     check_vectors_current,
     check_timing_vectors_current,
+    check_bank_package_current,
     check_timing_stream,
 ]
 

@@ -2,6 +2,7 @@
 
 module cwl_fill_ingress
   import cwl_pkg::*;
+  import cwl_bank_pkg::*;
 (
   input  logic                      clk,
   input  logic                      reset,

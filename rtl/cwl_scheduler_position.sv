@@ -2,6 +2,7 @@
 
 module cwl_scheduler_position
   import cwl_pkg::*;
+  import cwl_bank_pkg::*;
 #(
   parameter int ENTRIES = QUERIES_IN_FLIGHT
 ) (
@@ -63,10 +64,20 @@ module cwl_scheduler_position
          : class_row(phase, bank_class, 2);
   endfunction
 
-  // Order two rows of one entry, each given by index and bank
+  // Order two rows of one entry, each given by its bank and one-hot index.
+  // The order is a table lookup per index pair rather than a compare of row
+  // offsets, which keeps it short on the grant loop.
   function automatic logic row_below(logic [2:0] index, logic [2:0] other_index, logic [1:0] base,
                                      logic [1:0] phase, int bank, int other);
-    return |index && |other_index && bank_row(index, base, phase, bank) < bank_row(other_index, base, phase, other);
+    logic below;
+    below = 1'b0;
+    for (int row = 0; row < 3; row++) begin
+      for (int other_row = 0; other_row < 3; other_row++) begin
+        below |= index[row] && other_index[other_row]
+              && row_before(phase, 2'(bank) - base, row, 2'(other) - base, other_row);
+      end
+    end
+    return below;
   endfunction
 
   // Entry terms
