@@ -175,9 +175,9 @@ final netlists.
        sign-off.
      - open: the model shows the row-group mapping at 12.00 with 11 rows a
        bank, and the chosen one at 11.00. The scheduler synthesis
-       (``scripts/scheduler_depth.sh``) gives the new loop 13 levels, as
-       before, but 564 ps against 448 ps, and fails; the gather's build
-       had not finished
+       (``scripts/scheduler_depth.sh``) gives the loop 10 levels against
+       13, so no deeper, but 526 ps against 448 ps, which fails the
+       script's own delay line; the gather's sign-off decides
    * - DR14
      - With two levels on one offset, a centred lone query conflicts with
        itself and ends at cycle 27 or later.
@@ -193,7 +193,9 @@ final netlists.
        formula.
      - minor
      - The mapping is stated once, in the plan's Banks step, and the RTL
-       takes it from one function (``bank_of`` in ``cwl_pkg``).
+       takes it from one package (``bank_of`` in ``cwl_bank_pkg``), which
+       the model writes (``python3 model/cwl_model.py bankpkg``) and its
+       selftest holds current.
      - Bench ``timing`` against the model's edges; every bench run.
      - closed by bench ``timing`` at commit 8718836
    * - DR16

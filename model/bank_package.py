@@ -78,11 +78,12 @@ def package_text(mapping=MAPPING):
             for offset in rows[phase][bank_class]:
                 class_bits.extend((offset >> bit) & 1 for bit in range(4))
     order_bits = []
-    for phase in range(PHASES):
-        for class_a in range(BANKS):
-            for index_a in range(CLASS_ROWS_MAX):
-                for class_b in range(BANKS):
-                    for index_b in range(CLASS_ROWS_MAX):
+    for index_a in range(CLASS_ROWS_MAX):
+        for delta in range(BANKS):
+            for index_b in range(CLASS_ROWS_MAX):
+                for phase in range(PHASES):
+                    for class_a in range(BANKS):
+                        class_b = (class_a + delta) % BANKS
                         below = rows[phase][class_a][index_a] < rows[phase][class_b][index_b]
                         order_bits.append(int(below))
 
@@ -107,9 +108,11 @@ package cwl_bank_pkg;
   localparam logic [{len(class_bits) - 1}:0] CLASS_ROWS =
       {packed(class_bits, len(class_bits))};
 
-  // Order of the rows of one query: bit (((phase * 4 + class_a) * 3 +
-  // index_a) * 4 + class_b) * 3 + index_b is set when row index_a of class
-  // class_a comes before row index_b of class class_b.
+  // Order of the rows of one query. Bit ((index_a * 4 + delta) * 3 +
+  // index_b) * 16 + phase * 4 + class_a is set when row index_a of class
+  // class_a comes before row index_b of class class_a + delta, so that the
+  // 16 bits of one pair of indices and one class distance are indexed by
+  // the entry's phase and class alone.
   localparam logic [{len(order_bits) - 1}:0] ROW_ORDER =
       {packed(order_bits, len(order_bits))};
 
@@ -117,9 +120,8 @@ package cwl_bank_pkg;
     return CLASS_ROWS[4 * ((int'(phase) * 4 + int'(bank_class)) * 3 + index) +: 4];
   endfunction
 
-  function automatic logic row_before(logic [1:0] phase, logic [1:0] class_a, int index_a,
-                                      logic [1:0] class_b, int index_b);
-    return ROW_ORDER[((int'(phase) * 4 + int'(class_a)) * 3 + index_a) * 12 + int'(class_b) * 3 + index_b];
+  function automatic logic [15:0] row_order_bits(int index_a, int delta, int index_b);
+    return ROW_ORDER[((index_a * 4 + delta) * 3 + index_b) * 16 +: 16];
   endfunction
 
 endpackage

@@ -19,21 +19,22 @@ package cwl_bank_pkg;
   localparam logic [191:0] CLASS_ROWS =
       192'ha54983a72610a94a83721650a94832761a50943872a61a50;
 
-  // Order of the rows of one query: bit (((phase * 4 + class_a) * 3 +
-  // index_a) * 4 + class_b) * 3 + index_b is set when row index_a of class
-  // class_a comes before row index_b of class class_b.
+  // Order of the rows of one query. Bit ((index_a * 4 + delta) * 3 +
+  // index_b) * 16 + phase * 4 + class_a is set when row index_a of class
+  // class_a comes before row index_b of class class_a + delta, so that the
+  // 16 bits of one pair of indices and one class distance are indexed by
+  // the entry's phase and class alone.
   localparam logic [575:0] ROW_ORDER =
-      {64'h0009b4db4820920f,
-       256'hb40009a0ff49b0ffcffe000900da6000d00fa6d80fe6ff6da0da4ffe000804d3,
-       256'h6c04f36fb6d04d24ff6000d34ffe0249b6db6824924fb60009a4ff60009b4ffe};
+      {64'h512401000000136c,
+       256'h13200000536c12400000000000000000db7f93581000b37f93691200f7ff365b,
+       256'h1240ffff00000000ffffdb7f1111ffffb7ff3333ffff7fff7777ffffffff0000};
 
   function automatic logic [3:0] class_row(logic [1:0] phase, logic [1:0] bank_class, int index);
     return CLASS_ROWS[4 * ((int'(phase) * 4 + int'(bank_class)) * 3 + index) +: 4];
   endfunction
 
-  function automatic logic row_before(logic [1:0] phase, logic [1:0] class_a, int index_a,
-                                      logic [1:0] class_b, int index_b);
-    return ROW_ORDER[((int'(phase) * 4 + int'(class_a)) * 3 + index_a) * 12 + int'(class_b) * 3 + index_b];
+  function automatic logic [15:0] row_order_bits(int index_a, int delta, int index_b);
+    return ROW_ORDER[((index_a * 4 + delta) * 3 + index_b) * 16 +: 16];
   endfunction
 
 endpackage

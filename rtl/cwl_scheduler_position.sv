@@ -64,22 +64,6 @@ module cwl_scheduler_position
          : class_row(phase, bank_class, 2);
   endfunction
 
-  // Order two rows of one entry, each given by its bank and one-hot index.
-  // The order is a table lookup per index pair rather than a compare of row
-  // offsets, which keeps it short on the grant loop.
-  function automatic logic row_below(logic [2:0] index, logic [2:0] other_index, logic [1:0] base,
-                                     logic [1:0] phase, int bank, int other);
-    logic below;
-    below = 1'b0;
-    for (int row = 0; row < 3; row++) begin
-      for (int other_row = 0; other_row < 3; other_row++) begin
-        below |= index[row] && other_index[other_row]
-              && row_before(phase, 2'(bank) - base, row, 2'(other) - base, other_row);
-      end
-    end
-    return below;
-  endfunction
-
   // Entry terms
   logic [ENTRIES-1:0][BANKS-1:0]            has_row;
   logic [ENTRIES-1:0][BANKS-1:0]            more_rows;
@@ -130,6 +114,28 @@ module cwl_scheduler_position
   logic [BANKS-1:0]                         write_has_row;
   logic [BANKS-1:0][BANKS-1:0]              init_below;
 
+  // Order the rows of each entry, one bit for each pair of rows in two
+  // banks. The bits come from the entry's phase and base alone, so they are
+  // ready early and keep the row compare off the grant loop.
+  logic [ENTRIES-1:0][BANKS-1:0][2:0][BANKS-1:0][2:0] row_order;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : gen_order
+    for (genvar row = 0; row < 3; row++) begin : gen_row
+      for (genvar other = 0; other < BANKS; other++) begin : gen_other
+        for (genvar other_row = 0; other_row < 3; other_row++) begin : gen_other_row
+          localparam logic [15:0] ORDER = row_order_bits(row, (other - bank + BANKS) % BANKS, other_row);
+
+          for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+            logic [1:0] bank_class;
+
+            assign bank_class = 2'(bank) - bank_base[entry];
+            assign row_order[entry][bank][row][other][other_row] = ORDER[{bank_phase[entry], bank_class}];
+          end
+        end
+      end
+    end
+  end
+
   // Decode the pending rows of each entry. The rows of a bank, the prefix
   // and the suffix each stay one run of adjacent bits, so two adjacent set
   // bits mean two rows or more.
@@ -155,11 +161,20 @@ module cwl_scheduler_position
       end
       for (int bank = 0; bank < BANKS; bank++) begin
         for (int other = 0; other < BANKS; other++) begin
-          first_below[entry][bank][other] = row_below(lowest_row[entry][bank], lowest_row[entry][other],
-                                                      bank_base[entry], bank_phase[entry], bank, other);
-          next_below[entry][bank][other] = row_below({lowest_row[entry][bank][1:0], 1'b0},
-                                                     lowest_row[entry][other], bank_base[entry],
-                                                     bank_phase[entry], bank, other);
+          first_below[entry][bank][other] = 1'b0;
+          next_below[entry][bank][other] = 1'b0;
+          for (int row = 0; row < 3; row++) begin
+            for (int other_row = 0; other_row < 3; other_row++) begin
+              first_below[entry][bank][other] |= lowest_row[entry][bank][row]
+                                              && lowest_row[entry][other][other_row]
+                                              && row_order[entry][bank][row][other][other_row];
+              if (row > 0) begin
+                next_below[entry][bank][other] |= lowest_row[entry][bank][row - 1]
+                                                && lowest_row[entry][other][other_row]
+                                                && row_order[entry][bank][row][other][other_row];
+              end
+            end
+          end
         end
       end
       zero_rows = prefix_rows[entry] | suffix_rows[entry];

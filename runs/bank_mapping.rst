@@ -139,12 +139,15 @@ Loop depth
 
 The allocator's rule does not change. The scheduler's pending state per
 entry and level gains the first row's two low bits, and the order of two
-banks' rows comes from a 48-entry table (``CLASS_ROWS`` in ``cwl_pkg``)
-instead of a comparison of indices and bank classes. ``scripts/scheduler_depth.sh``
+banks' rows comes from tables derived from the mapping instead of a
+comparison of indices and bank classes. ``scripts/scheduler_depth.sh``
 synthesizes the scheduler alone with the gather's synthesis settings (WC
 corner, RVT LVT SLVT, ``abc -D 888``), times it at SS with an ideal clock,
 no wires and ports at 0 ps, and compares the loop through the window state
-of two RTL folders (release 1.1's from commit bb7523d, and commit 8718836):
+of two RTL folders. The old folder is release 1.1's (design commit 73db046).
+
+The first RTL (commit 8718836) looked up each bank's lowest row offset in a
+48-entry table (``CLASS_ROWS``) and compared two 4-bit offsets:
 
 .. code-block:: text
 
@@ -156,16 +159,38 @@ of two RTL folders (release 1.1's from commit bb7523d, and commit 8718836):
    loop delay:  old 448.3 ps, new 564.4 ps, allowed up to old + 5 ps
    verdict: FAIL
 
-The loop keeps 13 cell levels but is 116 ps slower, and the scheduler has
-46% more cells. The new worst path starts at an entry's base bank, looks up
-the table, compares two 4-bit row offsets and ends at the ``prefer`` update,
-where release 1.1's loop ran from ``top`` through the allocator chain. With
-the folders swapped the script passes with the same figures. So candidate
-5's RTL as landed does not meet this acceptance line by delay, and whether
-the placed gather still closes is open: its sign-off build had not finished.
-Storing each bank's row offsets in the entry at decode time, instead of
-looking them up from the base bank every cycle, would take the table out of
-the loop. That has not been tried.
+Its worst path started at an entry's base bank, went through the lookup and
+the compare, and ended at the ``prefer`` update. A second version replaced
+the compare by one bit of a second table for each pair of row indices,
+ANDed with the two banks' lowest-row bits and ORed. It reached 12 levels and
+536.4 ps, but its lookups, written as variable indices into the whole
+576-bit table, made the netlist that the mutants check simulates grow from
+1.7 MB to 189 MB, and Verilator ran out of memory building it. The
+present RTL keeps the same order bits but selects each pair's 16 bits
+by constant indices in a generate loop, so only the entry's phase and base
+index a 16-bit constant. Both tables live in ``rtl/cwl_bank_pkg.sv``, which
+``model/bank_package.py`` writes from the model's mapping:
+
+.. code-block:: text
+
+   new: 19520 cells, 2228.4 um2
+     register path  526.3 ps, slack  331.9 ps, 10 levels, suffix_rows[26]$_SDFF_PP0_ -> head[13]$_SDFF_PP0_
+     window   path: the register path
+   loop levels: old 13, new 10, budget about 20
+   loop delay:  old 448.3 ps, new 526.3 ps, allowed up to old + 5 ps
+   the new loop is more than 5 ps slower than the old one
+   verdict: FAIL
+
+The loop is now three cell levels shallower than release 1.1's, so it is no
+deeper, which is the acceptance line of the change. The script's own,
+stricter delay line still fails, by 78 ps. The worst path now runs from the
+suffix rows to the head update, logic that the change did not touch, through
+two 5-input RVT ANDs of about 60 ps each. ABC maps toward the flow's
+888 ps target, and every path here has more than 330 ps of slack, so it
+saves area on them rather than delay. The delay below the target therefore
+depends on the rest of the netlist and is no measure of the loop. The
+scheduler has 58% more cells than release 1.1's. The synthesis has no
+sizing or repair, so the placed gather decides DR13.
 
 Gather build (not finished)
 ---------------------------
