@@ -18,6 +18,7 @@ EDGE_COUNT = 4096
 PACKET_SEED = 0x71AE
 READY_SEED = 0x4EAD
 BURST_SEED = 202
+ORDER_SEED = 119
 LONE_GAP = 40
 
 # Receiver phases by edge after the first acceptance of the last part
@@ -120,6 +121,13 @@ def timing_packets():
                           offset_x=burst.randint(-13, 11), offset_y=burst.randint(-13, 11),
                           flow_x=burst.randrange(256), flow_y=burst.randrange(256)))
     add(encode_configuration((0, 1, 2, 3), 8))
+
+    # A burst into all four window entries, where a level at row phase 0 must take its row 1 ahead of its row 5
+    order = random.Random(ORDER_SEED)
+    for index in range(8):
+        add(centred_query(order.randrange(16), order.randrange(500, 3500), order.randrange(500, 3500),
+                          offset_x=order.randint(-13, 11), offset_y=order.randint(-13, 11),
+                          flow_x=order.randrange(256), flow_y=order.randrange(256)), LONE_GAP if index == 0 else 0)
 
     # Steady pans on one slot at the sweep's worst patterns, then scattered rows at every phase
     for centre, displacement, anchor_row in ((1, 9, 7), (2, 7, 1), (2, 5, 3), (1, 10, 6)):
