@@ -6,12 +6,16 @@ PLACED = $(BUILD)/$(1)/results/asap7/$(1)/base/$(2).odb
 
 .PHONY: ci test ci-functional ci-physical lock model-selftest xcheck ci-early
 
-# Run the functional and the physical checks side by side
+# Run the functional and the physical checks side by side, the three
+# levels' benches at once and the two partitions' flows at once. The flows
+# take fewer threads, since their placement is the only part that uses many.
+CI_FLOW_CORES ?= 4
+
 ci:
 	@mkdir -p build
 	@echo "ci: functional checks in the background, log in build/ci-functional.log"
-	$(MAKE) ci-functional > build/ci-functional.log 2>&1 & functional=$$!; \
-	$(MAKE) ci-physical ABSTRACT_FROM=place; physical=$$?; \
+	$(MAKE) -j3 --output-sync=target ci-functional > build/ci-functional.log 2>&1 & functional=$$!; \
+	$(MAKE) -j2 --output-sync=target ci-physical ABSTRACT_FROM=place NUM_CORES=$(CI_FLOW_CORES); physical=$$?; \
 	wait $$functional; functional_status=$$?; \
 	echo "ci: functional checks"; cat build/ci-functional.log; \
 	echo "ci: physical exit $$physical, functional exit $$functional_status"; \

@@ -17,8 +17,7 @@ module cwl_fill_ingress
   output logic [7:0]                write_address,
   input  logic                      write_accept,
   output logic [FILL_DATA_BITS-1:0] write_data,
-  input  logic [SLOT_BITS-1:0]      request_slot,
-  output logic                      slot_busy
+  output logic [2**SLOT_BITS-1:0]   busy_slots
 );
 
   localparam int DEPTH = 4;
@@ -51,7 +50,6 @@ module cwl_fill_ingress
   logic [1:0]                            pending_level;
   logic [3:0]                            pending_row;
   logic [1:0]                            pending_bank;
-  logic [DEPTH-1:0]                      queued_match;
 
   // Hold ready low from the first edge of reset on
   assign fill_ready = reset ? 1'b0 : ready;
@@ -167,16 +165,23 @@ module cwl_fill_ingress
     write_data <= pending_data;
   end
 
-  // Match the request slot against every buffered fill
+  // Mark the slot of every buffered fill. The mask comes from registers
+  // alone, so the request buffer can look up each of its entries in
+  // parallel rather than comparing the slot of its selected head.
   always_comb begin
+    busy_slots = '0;
+    if (input_valid) begin
+      busy_slots[input_addr[FILL_ADDR_BITS-1 -: SLOT_BITS]] = 1'b1;
+    end
     for (int entry = 0; entry < DEPTH; entry++) begin
-      queued_match[entry] = queued_valid[entry] && queued_slot[entry] == request_slot;
+      if (queued_valid[entry]) begin
+        busy_slots[queued_slot[entry]] = 1'b1;
+      end
+    end
+    if (pending_valid) begin
+      busy_slots[pending_slot] = 1'b1;
     end
   end
-
-  assign slot_busy = (input_valid && input_addr[FILL_ADDR_BITS-1 -: SLOT_BITS] == request_slot)
-                  || |queued_match
-                  || (pending_valid && pending_slot == request_slot);
 
   // Check the queue against the FIFO
   assert property (@(posedge clk) disable iff (reset) !(input_valid && fifo_full && !pending_load));

@@ -35,7 +35,8 @@ module cwl_gather
 
   logic                                      candidate_valid;
   logic [REQ_BITS-1:0]                       candidate_data;
-  logic                                      slot_busy;
+  logic                                      candidate_blocked;
+  logic [2**SLOT_BITS-1:0]                   busy_slots;
   logic                                      request_admit;
 
   logic                                      write_request;
@@ -100,21 +101,22 @@ module cwl_gather
     .write_address(write_address),
     .write_accept (|bank_write_accept),
     .write_data   (write_data),
-    .request_slot (candidate_data[REQ_BITS-TAG_BITS-1 -: SLOT_BITS]),
-    .slot_busy    (slot_busy)
+    .busy_slots   (busy_slots)
   );
 
   // Buffer requests
   cwl_request_buffer u_request_buffer (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .req_valid      (req_valid),
-    .req_data       (req_data),
-    .req_credit     (req_credit),
-    .candidate_valid(candidate_valid),
-    .candidate_data (candidate_data),
-    .admit          (request_admit)
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .req_valid        (req_valid),
+    .req_data         (req_data),
+    .req_credit       (req_credit),
+    .candidate_valid  (candidate_valid),
+    .candidate_data   (candidate_data),
+    .candidate_blocked(candidate_blocked),
+    .busy_slots       (busy_slots),
+    .admit            (request_admit)
   );
 
   // Schedule row reads
@@ -122,7 +124,7 @@ module cwl_gather
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
-    .request_valid     (candidate_valid && !slot_busy),
+    .request_valid     (candidate_valid && !candidate_blocked),
     .request_data      (candidate_data),
     .request_admit     (request_admit),
     .grant_valid       (grant_valid),
