@@ -192,40 +192,68 @@ depends on the rest of the netlist and is no measure of the loop. The
 scheduler has 58% more cells than release 1.1's. The synthesis has no
 sizing or repair, so the placed gather decides DR13.
 
-Gather build (not finished)
----------------------------
+Gather builds
+-------------
 
-A clean ``make -j2 NUM_CORES=7 signoff`` of commit 8718836 was started at
-14:34 UTC and could not finish in the session. Its gather stages, against
-the sign-off build of release 1.1 (``signoff_73db046.rst``), read from the
-flow's own logs:
+Two sign-off builds of the change were stopped before the gather was
+routed. A clean ``make -j2 NUM_CORES=7 signoff`` of commit 8718836 could
+not finish in its session, and one of commit 50a0ce1 was stopped after the
+gather's tree stage, once that stage had shown the miss below. Their
+gather stages, against the sign-off build of release 1.1
+(``signoff_73db046.rst``), read from the flow's own logs:
 
 .. list-table::
    :header-rows: 1
 
    * - Gather, flow estimate
      - Release 1.1 (73db046)
-     - Head (8718836)
+     - 8718836
+     - 50a0ce1
    * - Cells after synthesis
      - 26,376
      - 32,377
-   * - Instances at global route
-     - 36,056
-     - 44,016
+     - not read
    * - Setup after the tree stage's repair (margin 20 ps)
      - +20.6 ps
-     - -26.9 ps, 123 endpoints (request buffer clock gate enables)
-   * - Hold buffers in the tree stage
-     - 2,435
-     - 2,751
+     - -26.9 ps, 123 endpoints
+     - -63.8 ps, 151 endpoints
    * - Setup after global route repair
      - +20.2 ps
      - +2.4 ps, 5 endpoints under the margin
-       (``u_request_buffer.u_fifo.g_entry[1].u_gate.u_icg/ENA``)
+     - not run
 
-The head's gather therefore enters detailed routing 18 ps closer to the
-limit than release 1.1's did, whose sign-off setup then came out at
-+8.5 ps. Whether it closes is open.
+In both builds the worst endpoints were the enables of the request
+buffer's entry clock gates, followed by the scheduler's. The tree stage's
+database of 50a0ce1, timed with placement parasitics, gives the path:
+
+.. code-block:: text
+
+   u_request_buffer.u_fifo.read_pointer[0]$_SDFFE_PP0P_/CLK   341.9
+   ...read_pointer[0]$_SDFFE_PP0P_/QN (SDFHx4_ASAP7_75t_SL)    397.8   head select
+   _31558_/Y (OA21x2_ASAP7_75t_SL)                             539.0   candidate slot bit
+   place7943/Y (BUFx24_ASAP7_75t_SL), fanout 6, 24.3 fF        574.6
+   place7942/Y (BUFx6f_ASAP7_75t_SL)                           646.4   71.8 ps
+   _31599_/Y (XNOR2x2_ASAP7_75t_SL)                            670.8   slot compare
+   ...
+   u_request_buffer.u_fifo.g_entry[1].u_gate.u_icg/ENA        1007.5
+   required (clock gate at 1043.3, setup 75.3 ps)               943.0
+   slack                                                        -64.5
+
+Release 1.1's worst path to the same pin started at the input register's
+slot bit and met by +26.6 ps. The candidate's slot bits now also feed the
+scheduler's bank decode of every level, so the head select drives a large
+net before the compare against the buffered fills, which decides whether
+the request is admitted and so whether an entry's clock gate opens. The
+clock gates are clocked about 190 ps ahead of the registers that launch
+the path, and the path has no register to spare.
+
+Commit 1727b12 takes the head select and the slot's loads off the path
+without changing any cycle. The fill ingress gives a 32-bit mask of the
+slots of its buffered fills, straight from its registers. The request
+buffer looks up the slot of each of its four entries and of its input
+register in that mask in parallel, and the read pointer selects the
+candidate's bit. The bench, with its cycle-exact ``timing`` run, passes
+unchanged.
 
 Bench
 -----

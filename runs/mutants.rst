@@ -257,21 +257,46 @@ branch coverage at every level, and ``tests/xcheck/run_xcheck.sh`` passes
 (``no unknown control output, 9 beats``). The gate-level runs (``gatesim``)
 were not run, because they need the synthesized and final netlists.
 
-Gather mutants after the bank mapping change (open miss)
---------------------------------------------------------
+Gather mutants after the bank mapping change
+--------------------------------------------
 
 On commit 3d6307f, ``signoff run signoff/cwl_gather.toml --only
-design,bench,mutants -j 5`` fails its mutants check: 23 of 30 caught
-(76.7% against at least 85%). Five of the seven survivors lie in the new
-row-order table of the scheduler (``class_row`` in ``cwl_pkg``, line 86,
-and ``bank_row`` in ``cwl_scheduler_position.sv``, line 62), in the
-``first_below`` and ``next_below`` terms that order two banks' rows for the
-``prefer`` update. The other two are the clock-gate test enable and the fill
-FIFO's write pointer, survivors before too. Lengthening the cycle-exact
-``timing`` stream with one-slot pans and scattered queries (commit 0e20c03)
-and with twelve lone near-edge queries (3d6307f) caught none of the five.
-In all three runs the equivalence proofs were stopped by the memory limit
-(``yosys exited with -9``) while a sign-off build ran beside them, so none
-of the survivors has been proved or disproved equivalent. This miss stands
-until a test catches them or a proof shows that they change no output; CI's
-``bench-cwl_gather`` fails on it in the meantime.
+design,bench,mutants -j 5`` failed its mutants check: 23 of 30 caught
+(76.7% against at least 85%). Five of the seven survivors lay in the
+scheduler's row-order table of that commit, in the ``first_below`` and
+``next_below`` terms that order two banks' rows for the ``prefer`` update.
+Lengthening the cycle-exact ``timing`` stream with one-slot pans and
+scattered queries (commit 0e20c03) and with twelve lone near-edge queries
+(3d6307f) caught none of them. In all three runs the equivalence proofs
+were stopped by the memory limit (``yosys exited with -9``) while a
+sign-off build ran beside them.
+
+The row order was then rewritten as a table bit for each pair of row
+indices (commits 9d60ab3 and 50a0ce1, ``bank_mapping.rst``). On 50a0ce1
+the same check passed with 28 of 30 and two survivors, one of them an
+inverted bit of the order table in the last chain position. That bit
+decides only when all four window entries are busy, which no part of the
+stream reached. Commit 7c720c3 adds eight centred queries after the burst
+from idle, which fill every entry; the mutant then fails the ``timing`` run
+at edge 2197 (beat 909 at edge 1135 against the model's 1133).
+
+On commit 1727b12 (``--only design,bench,mutants,coverage -j 5``):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  mutants      2 of 2 items passed, 192 s
+           note: survivor 3 (all): rtl/cwl_clock_gate.sv:10: u_fill_ingress.u_fifo.g_entry[0].u_gate.test_enable inverted at pin SE of gen_return[1].u_return_path.u_return_gate.u_icg
+
+That is 29 of 30 in the first draw and every one of the 21 control
+mutants (one proved equivalent and replaced). The survivor forces the
+return register of lane 1's return path to load every cycle, so the
+gather's ``ret1_data`` changes while ``ret1_valid`` is low. Only the
+gather's own ports show it, and the bench tests the gather through the
+top, where the lane reads the bus only when it is valid. A bench check
+that reached the gather's ports from the top caught it (30 of 30), but the
+sign-off tool rejects a bench that reaches inside the design, so it is not
+kept. A bench of the gather alone would catch it and has not been written.
+The lane and the top also pass on 1727b12 (lane survivor 93, the reset of a
+read flag, as before).
