@@ -4,17 +4,15 @@ module cwl_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
-  input  logic                        clk,
-  input  logic                        reset,
-  input  logic                        scan_en,
-  input  logic                        push,
-  input  logic [WIDTH-1:0]            push_data,
-  input  logic                        pop,
-  output logic                        not_empty,
-  output logic                        full,
-  output logic [WIDTH-1:0]            head_data,
-  output logic [DEPTH-1:0][WIDTH-1:0] entry_data,
-  output logic [$clog2(DEPTH)-1:0]    head_pointer
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             not_empty,
+  output logic             full,
+  output logic [WIDTH-1:0] head_data
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -31,8 +29,6 @@ module cwl_fifo #(
   assign not_empty = count != 0;
   assign full = count == (POINTER_BITS + 1)'(DEPTH);
   assign head_data = entries[read_pointer];
-  assign entry_data = entries;
-  assign head_pointer = read_pointer;
 
   // Gate each entry's clock on its own write
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry

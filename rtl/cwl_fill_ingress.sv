@@ -4,23 +4,24 @@ module cwl_fill_ingress
   import cwl_pkg::*;
   import cwl_bank_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      reset,
-  input  logic                      scan_en,
-  input  logic                      fill_valid,
-  output logic                      fill_ready,
-  input  logic [FILL_ADDR_BITS-1:0] fill_addr,
-  input  logic [FILL_DATA_BITS-1:0] fill_data,
-  output logic                      write_request,
-  output logic [BANKS-1:0]          write_bank,
-  output logic                      write_half,
-  output logic [7:0]                write_address,
-  input  logic                      write_accept,
-  output logic [FILL_DATA_BITS-1:0] write_data,
-  output logic [2**SLOT_BITS-1:0]   busy_slots
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
+  input  logic                                  fill_valid,
+  output logic                                  fill_ready,
+  input  logic [FILL_ADDR_BITS-1:0]             fill_addr,
+  input  logic [FILL_DATA_BITS-1:0]             fill_data,
+  output logic                                  write_request,
+  output logic [BANKS-1:0]                      write_bank,
+  output logic                                  write_half,
+  output logic [7:0]                            write_address,
+  input  logic                                  write_accept,
+  output logic [FILL_DATA_BITS-1:0]             write_data,
+  output logic [FILL_HELD-1:0]                  held_valid,
+  output logic [FILL_HELD-1:0][SLOT_BITS-1:0]   held_slot
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = FILL_HELD - 2;
   localparam int FILL_BITS = FILL_ADDR_BITS + FILL_DATA_BITS;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
@@ -165,23 +166,9 @@ module cwl_fill_ingress
     write_data <= pending_data;
   end
 
-  // Mark the slot of every buffered fill. The mask comes from registers
-  // alone, so the request buffer can look up each of its entries in
-  // parallel rather than comparing the slot of its selected head.
-  always_comb begin
-    busy_slots = '0;
-    if (input_valid) begin
-      busy_slots[input_addr[FILL_ADDR_BITS-1 -: SLOT_BITS]] = 1'b1;
-    end
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (queued_valid[entry]) begin
-        busy_slots[queued_slot[entry]] = 1'b1;
-      end
-    end
-    if (pending_valid) begin
-      busy_slots[pending_slot] = 1'b1;
-    end
-  end
+  // List the slot of every buffered fill
+  assign held_valid = {pending_valid, queued_valid, input_valid};
+  assign held_slot = {pending_slot, queued_slot, input_addr[FILL_ADDR_BITS-1 -: SLOT_BITS]};
 
   // Check the queue against the FIFO
   assert property (@(posedge clk) disable iff (reset) !(input_valid && fifo_full && !pending_load));

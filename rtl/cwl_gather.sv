@@ -36,7 +36,8 @@ module cwl_gather
   logic                                      candidate_valid;
   logic [REQ_BITS-1:0]                       candidate_data;
   logic                                      candidate_blocked;
-  logic [2**SLOT_BITS-1:0]                   busy_slots;
+  logic [FILL_HELD-1:0]                      held_valid;
+  logic [FILL_HELD-1:0][SLOT_BITS-1:0]       held_slot;
   logic                                      request_admit;
 
   logic                                      write_request;
@@ -101,7 +102,8 @@ module cwl_gather
     .write_address(write_address),
     .write_accept (|bank_write_accept),
     .write_data   (write_data),
-    .busy_slots   (busy_slots)
+    .held_valid   (held_valid),
+    .held_slot    (held_slot)
   );
 
   // Buffer requests
@@ -115,7 +117,8 @@ module cwl_gather
     .candidate_valid  (candidate_valid),
     .candidate_data   (candidate_data),
     .candidate_blocked(candidate_blocked),
-    .busy_slots       (busy_slots),
+    .held_valid       (held_valid),
+    .held_slot        (held_slot),
     .admit            (request_admit)
   );
 
@@ -124,6 +127,7 @@ module cwl_gather
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
+    .request_present   (candidate_valid),
     .request_valid     (candidate_valid && !candidate_blocked),
     .request_data      (candidate_data),
     .request_admit     (request_admit),

@@ -48,6 +48,9 @@ package cwl_pkg;
   localparam int FILL_ADDR_BITS = 11;
   localparam int FILL_DATA_BITS = 128;
 
+  // fills held in the fill ingress: the input, four queued and the pending one
+  localparam int FILL_HELD = 6;
+
   // credit depths of the receivers between levels
   localparam int FWD_QUERY_DEPTH = 4;
   localparam int REQ_DEPTH = 4;

@@ -7,6 +7,7 @@ module cwl_scheduler
   input  logic                                 clk,
   input  logic                                 reset,
   input  logic                                 scan_en,
+  input  logic                                 request_present,
   input  logic                                 request_valid,
   input  logic [REQ_BITS-1:0]                  request_data,
   output logic                                 request_admit,
@@ -324,11 +325,13 @@ module cwl_scheduler
     end
   end
 
-  // Store the request fields
+  // Store the request fields. The lowest free entry loads any request
+  // present, admitted or not, so that its clock gate does not wait for the
+  // fill check; a free entry's fields are never read.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
     cwl_clock_gate u_gate (
       .clk        (clk),
-      .enable     (entry_write[entry]),
+      .enable     (request_present && entry_select[entry]),
       .test_enable(scan_en),
       .gated_clk  (entry_clk[entry])
     );
