@@ -195,10 +195,11 @@ sizing or repair, so the placed gather decides DR13.
 Gather builds
 -------------
 
-Two sign-off builds of the change were stopped before the gather was
+Three sign-off builds of the change were stopped before the gather was
 routed. A clean ``make -j2 NUM_CORES=7 signoff`` of commit 8718836 could
-not finish in its session, and one of commit 50a0ce1 was stopped after the
-gather's tree stage, once that stage had shown the miss below. Their
+not finish in its session, and those of commits 50a0ce1 and 1727b12 were
+stopped after the gather's tree stage, once that stage had shown the miss
+below. Their
 gather stages, against the sign-off build of release 1.1
 (``signoff_73db046.rst``), read from the flow's own logs:
 
@@ -209,17 +210,21 @@ gather stages, against the sign-off build of release 1.1
      - Release 1.1 (73db046)
      - 8718836
      - 50a0ce1
+     - 1727b12
    * - Cells after synthesis
      - 26,376
      - 32,377
      - not read
+     - 34,027
    * - Setup after the tree stage's repair (margin 20 ps)
      - +20.6 ps
      - -26.9 ps, 123 endpoints
      - -63.8 ps, 151 endpoints
+     - -72.8 ps, 232 endpoints
    * - Setup after global route repair
      - +20.2 ps
      - +2.4 ps, 5 endpoints under the margin
+     - not run
      - not run
 
 In both builds the worst endpoints were the enables of the request
@@ -247,13 +252,27 @@ the request is admitted and so whether an entry's clock gate opens. The
 clock gates are clocked about 190 ps ahead of the registers that launch
 the path, and the path has no register to spare.
 
-Commit 1727b12 takes the head select and the slot's loads off the path
-without changing any cycle. The fill ingress gives a 32-bit mask of the
-slots of its buffered fills, straight from its registers. The request
-buffer looks up the slot of each of its four entries and of its input
-register in that mask in parallel, and the read pointer selects the
-candidate's bit. The bench, with its cycle-exact ``timing`` run, passes
-unchanged.
+Commit 1727b12 tried to take the head select and the slot's loads off the
+path without changing any cycle: the fill ingress gave a 32-bit mask of the
+slots of its buffered fills, and the request buffer looked up every entry's
+slot in it. Its build was stopped after the gather's tree stage too, at
+-72.8 ps (20 ps margin) and 232 endpoints, still on the request buffer's
+clock gate enables. The path now started at the pending fill register
+(``write_request``) and ran through the mask, the 32-way lookup, the
+candidate select and the admit decision, 16 levels and 600 ps to a pin
+whose clock arrives about 200 ps early and which needs 65 ps of setup.
+Nothing that waits for the admit decision can reach these pins in time.
+
+Commit 35ae781 therefore takes the admit decision out of the clock gate
+enables. The request buffer keeps its own four entries and loads the next
+free one with every input, taken at once or not, and the scheduler's lowest
+free entry loads any request present. A bypassed or held-back request
+leaves its entry free, and a free entry's contents are never read, so no
+output changes; the bench with its cycle-exact ``timing`` run passes
+unchanged. The fill check compares each entry's slot and the input's with
+the six buffered fills, from registers, and then selects the candidate's
+result, which now ends only at register data pins. The mask of 1727b12 is
+gone, and the shared FIFO is as in release 1.1.
 
 Bench
 -----

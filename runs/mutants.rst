@@ -280,13 +280,13 @@ stream reached. Commit 7c720c3 adds eight centred queries after the burst
 from idle, which fill every entry; the mutant then fails the ``timing`` run
 at edge 2197 (beat 909 at edge 1135 against the model's 1133).
 
-On commit 1727b12 (``--only design,bench,mutants,coverage -j 5``):
+On commit 35ae781 (``--only design,bench,mutants,coverage -j 4``):
 
 .. code-block:: text
 
-   PASS  bench        15 of 15 items passed, 110 s
-   PASS  coverage     3 of 3 items passed, 119 s
-   PASS  mutants      2 of 2 items passed, 192 s
+   PASS  bench        15 of 15 items passed, 124 s
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  mutants      2 of 2 items passed, 184 s
            note: survivor 3 (all): rtl/cwl_clock_gate.sv:10: u_fill_ingress.u_fifo.g_entry[0].u_gate.test_enable inverted at pin SE of gen_return[1].u_return_path.u_return_gate.u_icg
 
 That is 29 of 30 in the first draw and every one of the 21 control
@@ -298,5 +298,6 @@ top, where the lane reads the bus only when it is valid. A bench check
 that reached the gather's ports from the top caught it (30 of 30), but the
 sign-off tool rejects a bench that reaches inside the design, so it is not
 kept. A bench of the gather alone would catch it and has not been written.
-The lane and the top also pass on 1727b12 (lane survivor 93, the reset of a
-read flag, as before).
+The lane and the top also pass on 35ae781 (lane survivor 93, the reset of a
+read flag, and top survivor 23, a bank read enable, as before), and so does
+the four-state reset check (``XCHECK PASS``).

@@ -64,3 +64,5 @@ signoff_73db046_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,73
 signoff_73db046_gather,cwl_gather,signoff,8.5,0.0,10.8,0,0,4029.6,53.1,11.9,30559,73db046
 signoff_73db046_top,cwl_top,signoff,54.6,0.0,1.7,0,0,2832.7,77.0,8.6,18141,73db046
 signoff_73db046_flat,cwl_top,flat_timing,8.5,0.0,1.7,,,,,,,73db046
+gather_cts_50a0ce1,cwl_gather,cts,-63.8,-496.1,-13.1,,,,,,39857,50a0ce1
+gather_cts_1727b12,cwl_gather,cts,-72.8,-2248.3,15.0,,,,,,40115,1727b12
