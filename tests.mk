@@ -41,8 +41,17 @@ xcheck:
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-$*
 
-# Hold each level's constraints and taps to the limits before routing
-ci-early: ci-gather top
-	signoff run signoff/cwl_gather.toml --early $(call PLACED,cwl_gather,3_3_place_gp) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_gather
-	signoff run signoff/cwl_lane.toml --early $(call PLACED,cwl_lane,3_place) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_lane
-	signoff run signoff/cwl_top.toml --early $(call PLACED,cwl_top,3_place) -j $(SIGNOFF_CORES) --out build/signoff/early-cwl_top
+# Hold each level's constraints and taps to the limits before routing, each
+# level as soon as it is placed
+EARLY_ODB_cwl_gather = $(call PLACED,cwl_gather,3_3_place_gp)
+EARLY_ODB_cwl_lane = $(call PLACED,cwl_lane,3_place)
+EARLY_ODB_cwl_top = $(call PLACED,cwl_top,3_place)
+
+ci-early: $(addprefix early-,$(LEVELS))
+
+early-cwl_gather: ci-gather
+early-cwl_lane: place-cwl_lane
+early-cwl_top: top
+
+early-%:
+	signoff run signoff/$*.toml --early $(EARLY_ODB_$*) -j $(SIGNOFF_CORES) --out build/signoff/early-$*
