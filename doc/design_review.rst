@@ -128,10 +128,11 @@ final netlists.
        needed up to 12 cycles with (row + level + slot) mod 4, and the
        mapping changed after release 1.1 (DR12).
      - Bench ``pan`` (slots in rotation, then one slot); model ``sweep``.
-     - closed in the model and the bench at commit 8718836: model ``sweep``
-       11.00 cycles at depths 4 and 2, bench ``pan`` 11.00
-       (:doc:`../runs/bank_mapping`). The release build of that commit had
-       not finished when this table was written.
+     - closed in the model and the bench: model ``sweep`` 11.00 cycles at
+       depths 4 and 2, bench ``pan`` 11.00 at commit 35ae781
+       (:doc:`../runs/bank_mapping`). The sign-off build of 35ae781 failed
+       on the gather's clock tree (:doc:`../runs/signoff_35ae781`), so no
+       release carries it yet.
    * - DR10
      - The DMA may refill a slot while an accepted query of that slot waits,
        and a buffered fill may be overtaken by a later query of its slot.
@@ -173,11 +174,13 @@ final netlists.
        the gather's build.
      - Model ``sweep`` at depths 4 and 2; scheduler synthesis; the gather's
        sign-off.
-     - open: the model shows the row-group mapping at 12.00 with 11 rows a
-       bank, and the chosen one at 11.00. The scheduler synthesis
+     - closed: the model shows the row-group mapping at 12.00 with 11 rows
+       a bank, and the chosen one at 11.00. The scheduler synthesis
        (``scripts/scheduler_depth.sh``) gives the loop 10 levels against
        13, so no deeper, but 526 ps against 448 ps, which fails the
-       script's own delay line; the gather's sign-off decides
+       script's own delay line. The gather's sign-off build of 35ae781
+       meets setup at +9.6 ps (release 1.1: +8.5 ps)
+       (:doc:`../runs/signoff_35ae781`)
    * - DR14
      - With two levels on one offset, a centred lone query conflicts with
        itself and ends at cycle 27 or later.
@@ -205,4 +208,5 @@ final netlists.
      - Each release is named by its commit and rebuilt from it; the change
        is a new release built by the same scripts.
      - README and :doc:`integration` (Handover note).
-     - closed in the text; release 1.2's build not finished
+     - closed in the text; the first build of release 1.2's candidate
+       (35ae781) failed on the gather's clock tree

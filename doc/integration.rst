@@ -416,10 +416,13 @@ empty build folder; take the hand-off views from that build.
 The repository's head is not a release. It changes the gather's bank
 mapping (``doc/plan.rst``, Banks) so that a steady pan on one slot meets
 11 cycles a query (``runs/bank_mapping.rst``), and makes the top's global
-routing repeat (``runs/top_repeatability.rst``). No sign-off build of it has
-finished, so it becomes release 1.2 only once one ``make signoff`` from a
-clean checkout passes at every level. Ports, constraints and budgets are
-those of release 1.1.
+routing repeat (``runs/top_repeatability.rst``). Its sign-off build of
+commit 35ae781 (``runs/signoff_35ae781.rst``) passed for the lane but
+failed for the gather on its clock tree (clock slew 138.5 ps, port skew
+53.9 ps) and for the top on its port skew (49.2 ps) and the gather's
+verdict; setup and hold were met at every level. It becomes release 1.2
+only once one ``make signoff`` from a clean checkout passes at every
+level. Ports, constraints and budgets are those of release 1.1.
 
 What a user should still know:
 

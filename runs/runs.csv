@@ -66,3 +66,6 @@ signoff_73db046_top,cwl_top,signoff,54.6,0.0,1.7,0,0,2832.7,77.0,8.6,18141,73db0
 signoff_73db046_flat,cwl_top,flat_timing,8.5,0.0,1.7,,,,,,,73db046
 gather_cts_50a0ce1,cwl_gather,cts,-63.8,-496.1,-13.1,,,,,,39857,50a0ce1
 gather_cts_1727b12,cwl_gather,cts,-72.8,-2248.3,15.0,,,,,,40115,1727b12
+signoff_35ae781_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,35ae781
+signoff_35ae781_gather,cwl_gather,signoff,9.6,0.0,8.6,0,0,4945.8,56.2,9.9,39529,35ae781
+signoff_35ae781_top,cwl_top,signoff,31.4,0.0,4.6,0,0,2790.0,76.9,9.1,17525,35ae781

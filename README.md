@@ -25,14 +25,18 @@ folder (`doc/integration.rst`, Handover note).
 
 **Head: release 1.2 in progress, not signed off.** Release 1.1 missed one
 requirement: a steady pan on one slot took 12.00 cycles per query against
-11.0. Commit 8d7f98c changes the gather's bank mapping for reads and fills
+11.0. The head changes the gather's bank mapping for reads and fills
 (`doc/plan.rst`, Banks), chosen with the cycle model
-(`runs/bank_mapping.rst`): every steady pan on one slot now takes 11.00
-cycles in the model and in the bench. Commit 042c63c makes the top's
+(`runs/bank_mapping.rst`), so that every steady pan on one slot takes 11.00
+cycles in the model and in the bench. One `make -j2 NUM_CORES=7 signoff` of
+commit 35ae781 from a clean checkout (`runs/signoff_35ae781.rst`) gave
+SIGNOFF PASS for the lane, but SIGNOFF FAIL for the gather partition on its
+clock tree alone (clock slew 138.5 ps against 60, port skew 53.9 ps against
+44.4; setup +9.6 ps and hold +8.6 ps are met) and for the top on its own
+port skew (49.2 ps on three port registers) and on the gather's verdict.
+These misses stand in `signoff/pending`. Commit 042c63c makes the top's
 global routing repeat between builds (`runs/top_repeatability.rst`). The
-sign-off build of commit 8718836 had not finished when this was written,
-so every physical figure below is release 1.1's, and the head's gather and
-top have not been closed.
+targets below are release 1.1's figures unless a row names the head.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -44,19 +48,21 @@ from a report, a review finding or a failing test.
 
 Every figure comes from the sign-off build of commit 73db046 (release 1.1,
 `make -j2 NUM_CORES=7 signoff`, `runs/signoff_73db046.rst`) unless its
-source says otherwise; the two rate rows come from commit 8718836. Paths that touch the SRAMs and register files rest on their
+source says otherwise. Rows that name the head give the sign-off build of
+commit 35ae781 (`runs/signoff_35ae781.rst`), which is not signed off.
+Paths that touch the SRAMs and register files rest on their
 typical-only views, and the top's own sign-off times the partitions by
 their abstracts, so those figures are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sustained rate | at most 11.0 cycles per query | 10.06 | bench `workload`, every level's sign-off run |
-| Sustained rate, steady pan of one slot | at most 11.0 | 11.00 at 8718836 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
+| Sustained rate | at most 11.0 cycles per query | 10.06; head 10.03 | bench `workload`, every level's sign-off run |
+| Sustained rate, steady pan of one slot | at most 11.0 | head 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +54.6 ps; flat +8.5 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
-| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +1.7 ps; flat +1.7 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
-| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 39.0 | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 18.7 | `signoff run` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +54.6 ps; flat +8.5 ps in both modes; head: gather +9.6 ps, top +31.4 ps | `signoff run`; `scripts/flat_timing.py` |
+| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +1.7 ps; flat +1.7 ps in both modes; head: gather +8.6 ps, top +4.6 ps | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 39.0; head: gather 138.5 (fails), top 36.2 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 18.7; head: gather 53.9 and top 49.2 (both fail) | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
 | Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.1% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
 | Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
@@ -104,8 +110,18 @@ It checks the locked limits, runs the model's self-test, the floorplan check
 on its bad case, the bench with its mutants and coverage at every level, the
 four-state reset check, the gather partition to global placement with its
 checks, every level through placement with the floorplan check, and
-`signoff run --early` at every level. It took 23 minutes from an empty build
-folder on commit 73db046, beside a sign-off build on the same machine.
+`signoff run --early` at every level. The three levels' benches run at
+once, beside the flows of the two partitions, and each level's early check
+starts once that level is placed. On commit 88b056f, beside a sign-off
+build on the same machine (load about 23 on 15 cores), CI took 25 min 56 s.
+The functional checks ended after about 11 minutes (bench, coverage and
+mutants 2.6, 3.6 and 6.4 minutes for the lane, the gather and the top, the
+four-state check 10.5). The physical checks set the time: the gather's
+synthesis and placement 15 minutes (global placement 346 s), the top's
+synthesis and placement 6.5 minutes after the gather's views, its reports
+1.3 and the three early checks 2.2, which now run beside the flows except
+the top's. No run on an idle machine has been timed, so whether CI is back
+near 20 minutes is not shown.
 
 ```sh
 make -j2 NUM_CORES=7 signoff
@@ -136,22 +152,28 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- Release 1.2 (the head) is not built or signed off: the gather with the
-  new bank mapping and the top on it have not been closed. A synthesis of
-  the scheduler alone at SS gives its grant loop 13 cell levels, as in
-  release 1.1, but 116 ps more delay and 46% more cells
-  (`scripts/scheduler_depth.sh`, `runs/bank_mapping.rst`; DR13), so the
-  gather may not close as the RTL stands.
-- The gather's mutants check fails on the head: 23 of 30 caught against 26,
-  five survivors in the new row-order table (`runs/mutants.rst`), so CI's
-  `bench-cwl_gather` fails until a better test catches them.
+- Release 1.2 (the head) is not signed off. Its sign-off build of 35ae781
+  failed on the gather's clock tree: the tree stage hung two flops on a
+  third-level branch of the register tree (138.5 ps edge) and loaded the
+  leaf of `u_query_ingress.send_input` with 72 pins (port skew 53.9 ps),
+  and the top's port skew reached 49.2 ps on three registers
+  (`runs/signoff_35ae781.rst`, `signoff/pending`). The gather's tree stage
+  has not been run again with a fix.
+- A synthesis of the scheduler alone at SS gives its grant loop 10 cell
+  levels against release 1.1's 13, but 78 ps more delay, so the script's
+  own delay line fails (`scripts/scheduler_depth.sh`,
+  `runs/bank_mapping.rst`); the placed gather meets setup at +9.6 ps.
+- One gather mutant survives the bench (29 of 30 caught): a clock gate
+  forced open that reloads lane 1's return data while its valid is low,
+  which only the gather's own ports show (`runs/mutants.rst`).
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
   with release 1.1's mapping); the 30-cycle bound holds for queries without
   bank conflicts, which the model shows at 26 (`runs/bank_mapping.rst`).
 - Release 1.1's top hold on the scan hop differed between clean builds
   (+1.7 and +3.0 ps) because global routing on seven threads did not
   repeat; the top now routes globally on one thread with 2 ps more hold
-  margin, which no full build has yet shown (`runs/top_repeatability.rst`).
+  margin. Two builds of one commit with that setting have not been
+  compared end to end (`runs/top_repeatability.rst`).
 - The top's worst hold path, the scan hop from the window merge's
   `read_pointer` into `write_pointer`, holds by 1.7 ps at FF in the top's
   sign-off and in flat timing; `read_pointer` is now clocked about 60 ps
