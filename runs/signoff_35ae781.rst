@@ -143,5 +143,9 @@ The routed picture ``cwl_gather_route_35ae781.png`` was drawn from this
 build (``make route-picture-cwl_gather``); the other pictures are release
 1.1's.
 
+With ``signoff/pending`` in place, ``signoff run signoff/LEVEL.toml --only
+clocks`` on the same build reads ``OPEN  clocks`` for the gather (5 of 10
+items passed) and the top (9 of 10), so the three rows match the misses.
+
 ``signoff run --release`` was not run: the gather's sign-off had failed,
 and a release run allows nothing open.
