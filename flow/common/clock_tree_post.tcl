@@ -1,28 +1,6 @@
 # Clock tree completion and timing repair
 
-# Follow a buffer's input up through buffers to the clock port. A leaf of a
-# gated tree is not on it, and a memory clocked there would be gated too.
-proc cwl_on_root_tree {inst} {
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
-  }
-}
+source $::env(CWL_FLOW)/common/clock_nets.tcl
 
 # Find the leaf buffer of the ungated register tree nearest a point
 proc cwl_nearest_leaf {x y} {
@@ -32,40 +10,56 @@ proc cwl_nearest_leaf {x y} {
     if {![string match clkbuf* [$inst getName]]} {
       continue
     }
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal]} {
-        continue
-      }
-      set leaf 0
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
-          set leaf 1
-          break
-        }
-      }
-      if {!$leaf || ![cwl_on_root_tree $inst]} {
-        continue
-      }
-      set location [$inst getLocation]
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {![cwl_is_leaf_net [$output getNet]] || ![cwl_on_root_tree $inst]} {
+      continue
+    }
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
   return $best
 }
 
-# Find the cell that drives a net
-proc cwl_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# Move registers that the tree builder hung on a branch net of the register
+# tree to the nearest leaf. A branch net runs a hundred um or more to the
+# leaf buffers below it: in one build a register on such a net saw 138 ps of
+# clock slew at TT, against sign-off's limit of 60.
+set block [ord::get_db_block]
+set branch_pins {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![cwl_on_root_tree $inst]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [cwl_is_leaf_net $net]} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK" && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+      lappend branch_pins $load
     }
   }
-  return "NULL"
 }
+foreach pin $branch_pins {
+  set register [$pin getInst]
+  set old_net [$pin getNet]
+  lassign [$register getLocation] x y
+  set leaf [cwl_nearest_leaf $x $y]
+  if {$leaf eq "NULL"} {
+    error "no leaf of the register tree for [$register getName]"
+  }
+  $pin disconnect
+  $pin connect [[$leaf findITerm Y] getNet]
+  puts "Moved [$register getName] from branch net [$old_net getName] to [$leaf getName]"
+}
+puts "[llength $branch_pins] registers moved off branch nets"
 
 # Clock each macro from a buffer of its own beside its clock pins, a sibling
 # of the nearest leaf buffer. Hung on a leaf net itself, a macro's pins and

@@ -16,6 +16,8 @@
 # tree and before timing repair; it reads no constraints of its own, so the
 # repair's port delays count from the tree as moved.
 
+source $::env(CWL_FLOW)/common/clock_nets.tcl
+
 proc cwl_port_clock_fail {text} {
   error "port_clocks: $text"
 }
@@ -92,6 +94,7 @@ proc cwl_move_port_registers {} {
   set radius [$block micronsToDbu $::env(CWL_PORT_CLOCK_RADIUS)]
 
   set times [cwl_register_latencies]
+  set load_count [dict create]
   set values [dict values $times]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 
@@ -111,22 +114,35 @@ proc cwl_move_port_registers {} {
     cwl_port_clock_fail "no port register found"
   }
 
-  # Leaves of the ungated register tree, each with its registers' mean offset
+  # Leaf nets, each with its tree's root net (the clock port's net, or a
+  # clock gate's output), its register count and its registers' mean offset.
+  # A register moves only among the leaves of its own tree, so that a gated
+  # register stays behind its gate.
   set leaves {}
+  set capacity 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || ![cwl_on_root_tree $inst]} {
+    if {![string match clkbuf* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![cwl_is_leaf_net $net]} {
+      continue
+    }
     set offsets {}
+    set registers 0
     foreach load [$net getITerms] {
       set sink [$load getInst]
-      if {[[$load getMTerm] getName] eq "CLK" && [dict exists $times $sink]} {
-        lappend offsets [expr {[dict get $times $sink] - $mean}]
+      if {[[$load getMTerm] getName] eq "CLK" && [cwl_is_register $sink]} {
+        incr registers
+        if {[dict exists $times $sink]} {
+          lappend offsets [expr {[dict get $times $sink] - $mean}]
+        }
       }
     }
+    set capacity [expr {max($capacity, $registers)}]
     if {[llength $offsets]} {
-      lappend leaves [list $inst $net [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+      dict set load_count $inst $registers
+      lappend leaves [list $inst $net [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [cwl_tree_root $inst]]
     }
   }
 
@@ -144,17 +160,23 @@ proc cwl_move_port_registers {} {
     set clock_pin [$register findITerm CLK]
     set old_net [$clock_pin getNet]
     set old_driver [cwl_driver $old_net]
-    if {$old_driver eq "NULL" || ![string match clkbuf* [$old_driver getName]] || ![cwl_on_root_tree $old_driver]} {
-      puts [format "port_clocks: %s %+.1f ps, left on its gated or unbuilt branch" [$register getName] $offset]
+    if {$old_driver eq "NULL" || ![string match clkbuf* [$old_driver getName]]} {
+      puts [format "port_clocks: %s %+.1f ps, left on its unbuilt branch" [$register getName] $offset]
       continue
     }
+    set root [cwl_tree_root $old_driver]
     set target [expr {$offset > 0 ? $keep : -$keep}]
     lassign [$register getLocation] x y
     set best "NULL"
     foreach leaf $leaves {
-      lassign $leaf inst net leaf_offset
+      lassign $leaf inst net leaf_offset leaf_root
       lassign [$inst getLocation] lx ly
-      if {abs($lx - $x) + abs($ly - $y) > $radius} {
+      if {$leaf_root ne $root || $inst eq $old_driver || abs($lx - $x) + abs($ly - $y) > $radius} {
+        continue
+      }
+      # No leaf grows beyond the largest that the tree builder made: one
+      # that took 70 registers in a build slowed to 138 ps of slew at TT
+      if {[dict get $load_count $inst] >= $capacity} {
         continue
       }
       set score [expr {abs($leaf_offset - $target)}]
@@ -167,19 +189,23 @@ proc cwl_move_port_registers {} {
       puts [format "port_clocks: %s %+.1f ps, no leaf within reach" [$register getName] $offset]
       continue
     }
-    lassign $best inst net leaf_offset
+    lassign $best inst net leaf_offset leaf_root
     if {abs($leaf_offset - $target) >= abs($offset - $target) - 5.0} {
       puts [format "port_clocks: %s %+.1f ps, no leaf within reach is nearer the aim" [$register getName] $offset]
       continue
     }
     $clock_pin disconnect
     $clock_pin connect $net
+    dict incr load_count $inst
+    if {[dict exists $load_count $old_driver]} {
+      dict incr load_count $old_driver -1
+    }
     incr moved
     puts [format "port_clocks: %s %+.1f ps, moved from %s to %s (its registers %+.1f ps)" \
       [$register getName] $offset [$old_driver getName] [$inst getName] $leaf_offset]
   }
-  puts [format "port_clocks: %d port registers of %d, worst %.1f ps from the mean of %.1f ps at WC; %d moved beyond %s ps" \
-    [dict size $cwl_port_registers] [dict size $times] $worst $mean $moved $limit]
+  puts [format "port_clocks: %d port registers of %d, worst %.1f ps from the mean of %.1f ps at WC; %d moved beyond %s ps, at most %d registers a leaf" \
+    [dict size $cwl_port_registers] [dict size $times] $worst $mean $moved $limit $capacity]
 }
 
 foreach name {CWL_PORT_CLOCK_LIMIT CWL_PORT_CLOCK_KEEP CWL_PORT_CLOCK_RADIUS} {

@@ -21,7 +21,7 @@ case $stage in
     inputs="flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl"
     previous=floorplan ;;
   cts)
-    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl flow/common/clock_tree_post.tcl flow/common/port_clocks.tcl flow/common/clock_tree_repair.tcl"
+    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl flow/common/clock_nets.tcl flow/common/clock_tree_post.tcl flow/common/port_clocks.tcl flow/common/clock_tree_repair.tcl"
     previous=place ;;
   route)
     inputs="flow/common/backend.mk"

@@ -12,8 +12,12 @@ include $(CWL_FLOW)/cwl_gather/floorplan.mk
 
 # Keep the tree builder's leaf clusters within 20 um. With its default of
 # 50 um, a request buffer flop 34 um from its leaf buffer arrived 64 ps
-# after the mean, over the port skew limit.
-export CWL_CTS_ARGS = -sink_clustering_max_diameter 20 -num_static_layers 3
+# after the mean, over the port skew limit. Three static tree levels, which
+# helped release 1.0's placement, hung leaves of the east half on a branch
+# buffer 90 um west of them in the placement of 35ae781, 75 to 86 ps late;
+# without them the registers spread -33 to +41 ps and the port registers
+# -20 to +23 ps at WC after the tree (runs/gather_clock_tree_levels.rst).
+export CWL_CTS_ARGS = -sink_clustering_max_diameter 20
 
 # Clock the SRAMs one level above the register leaves, about 90 ps ahead of
 # them at SS. Their read paths to the return registers are the gather's

@@ -3,6 +3,7 @@
 # Procedures cwl_add_buffer and cwl_clock_net come from the top's clock
 # tree preparation, which runs earlier in the same session.
 source /opt/signoff/sdc.tcl
+source $::env(CWL_FLOW)/common/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -18,15 +19,6 @@ proc cwl_register_arrivals {} {
     dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners WC]]
   }
   return $arrivals
-}
-
-proc cwl_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 proc cwl_clock_input {inst} {
@@ -323,24 +315,10 @@ cwl_report_arrivals "Clock tree after leaf balancing"
 # and read_pointer had stood about 50 ps late in this stage's estimate
 # since the second top tree (runs/top_clock_tree_second.rst). The gather's
 # port register move (flow/common/port_clocks.tcl) takes each such register
-# to a nearby leaf of the ungated tree; it needs to know which leaves hang
-# on the clock port through buffers only.
-proc cwl_on_root_tree {inst} {
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [cwl_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set inst $driver
-  }
-}
+# to a nearby leaf of its own tree, the ungated one or its clock gate's. In
+# the sign-off build of 35ae781 three query unit port registers stood about
+# +30 ps at WC on BUFx8 leaves of the stage 2 gate's tree, whose BUFx12f
+# leaves 20 um away stood at +15 to +19 ps, and routed at +49.2 ps at SS.
 source $::env(CWL_FLOW)/common/port_clocks.tcl
 
 # Late port registers that the move above leaves on their leaf: those on
@@ -446,7 +424,9 @@ proc cwl_pull_in_port_registers {} {
   set port_registers [cwl_port_path_registers]
   puts "pull_in: [dict size $port_registers] registers on port paths"
 
-  # Late port registers on the ungated tree, by their leaf net
+  # Late port registers by their leaf net, on the ungated tree or a clock
+  # gate's tree; an own buffer goes up that tree's buffers only, so a gated
+  # register stays behind its gate
   set arrivals [cwl_register_arrivals]
   set values [dict values $arrivals]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -458,8 +438,8 @@ proc cwl_pull_in_port_registers {} {
       continue
     }
     set driver [cwl_driver [$iterm getNet]]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![cwl_on_root_tree $driver]} {
-      puts [format "pull_in: %s %+.1f ps, left on its gated or unbuilt branch" [$inst getName] $offset]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "pull_in: %s %+.1f ps, left on its unbuilt branch" [$inst getName] $offset]
       continue
     }
     dict lappend late [$iterm getNet] $iterm
@@ -495,7 +475,7 @@ proc cwl_pull_in_port_registers {} {
       set input [$buffer findITerm A]
       if {$offset > $keep + 10} {
         set driver [cwl_driver [$input getNet]]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || ![cwl_on_root_tree $driver]} {
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
           continue
         }
         set above [[$driver findITerm A] getNet]

@@ -23,7 +23,7 @@ case $stage in
     inputs="$top/scan_stitch.tcl"
     previous=floorplan ;;
   cts)
-    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl $top/clock_tree_pre.tcl $top/clock_tree_post.tcl $top/clock_tree_report.tcl flow/common/port_clocks.tcl"
+    inputs="flow/common/backend.mk flow/common/clock_tree_pre.tcl flow/common/clock_gates.tcl $top/clock_tree_pre.tcl $top/clock_tree_post.tcl $top/clock_tree_report.tcl flow/common/clock_nets.tcl flow/common/port_clocks.tcl"
     previous=place ;;
   route)
     inputs="flow/common/backend.mk $top/global_route_pre.tcl"
