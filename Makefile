@@ -44,11 +44,19 @@ route-%: cts-%
 	$(call stage,$*,route) $(call orfs,$*) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
 # Threshold-voltage swaps on the routed database, where extraction reads
-# setup under the target (flow/common/route_eco.tcl)
-eco_run = $(call orfs,$(1)) DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_ECO_STEP=$(2) \
-	RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+# setup under the target (flow/common/route_eco.tcl), after splitting nets
+# whose routed slew nears the limit where a level asks for it
+# (flow/common/route_slew.tcl, which writes 5_3_slew.odb only when it splits)
+eco_run = $(call orfs,$(1)) DONT_USE_CELLS="$(FLOW_DONT_USE)" run CWL_ECO_STEP=$(2) CWL_ECO_INPUT=$(3) \
+	RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)$(4)
+slew_run = $(call orfs,$(1)) DONT_USE_CELLS="$(FLOW_DONT_USE)" run \
+	RUN_SCRIPT=$(CURDIR)/flow/common/route_slew.tcl RUN_LOG_NAME_STEM=5_4_eco_slew
 eco-%: route-%
-	$(call stage,$*,eco) sh -c '$(call eco_run,$*,extract) && $(call eco_run,$*,swap)'
+	$(call stage,$*,eco) sh -c 'rm -f $(BUILD)/$*/results/asap7/$*/base/5_3_slew.odb && \
+		$(call eco_run,$*,extract,5_3_fillcell.odb) && $(call slew_run,$*) && \
+		if [ -f $(BUILD)/$*/results/asap7/$*/base/5_3_slew.odb ]; then \
+			$(call eco_run,$*,extract,5_3_slew.odb,_slew) && $(call eco_run,$*,swap,5_3_slew.odb); \
+		else $(call eco_run,$*,swap,5_3_fillcell.odb); fi'
 
 # Fill, final report with extracted parasitics, and GDS
 final-%: eco-%

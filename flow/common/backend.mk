@@ -37,3 +37,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export CWL_ECO_SETUP_TARGET = 5
 export CWL_ECO_HOLD_FLOOR = 10
 export CWL_ECO_ROUNDS = 20
+
+# Slew ECO on the routed database (flow/common/route_slew.tcl), where a
+# level sets a target in ps: nets with a load over it at SS or FF, as
+# extracted, get a buffer for their far loads
+export CWL_ECO_SLEW_TARGET ?=
+export CWL_ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L

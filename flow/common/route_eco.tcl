@@ -12,9 +12,10 @@
 # path through the cell keeps CWL_ECO_HOLD_FLOOR ps at BC, or its slack
 # before the swap where that was lower.
 #
-# It starts from the routed and filled database (5_3_fillcell.odb) each
-# time, so that it gives the same result however often it runs, and writes
-# the database that the final stage reads (5_route.odb). It runs as two
+# It starts from the routed and filled database (CWL_ECO_INPUT: 5_3_fillcell.odb,
+# or 5_3_slew.odb where the slew step, flow/common/route_slew.tcl, split
+# nets) each time, so that it gives the same result however often it runs,
+# and writes the database that the final stage reads (5_route.odb). It runs as two
 # sessions (CWL_ECO_STEP): the first extracts and writes the SPEF, the
 # second reads the unextracted database with that SPEF and swaps. Extraction
 # rewrites the database's wires in its own order, and a database written
@@ -28,7 +29,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 proc eco_fail {text} {
   error "route_eco: $text"
 }
-foreach name {CWL_ECO_STEP CWL_ECO_SETUP_TARGET CWL_ECO_HOLD_FLOOR CWL_ECO_ROUNDS RCX_RULES} {
+foreach name {CWL_ECO_STEP CWL_ECO_INPUT CWL_ECO_SETUP_TARGET CWL_ECO_HOLD_FLOOR CWL_ECO_ROUNDS RCX_RULES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     eco_fail "$name is not set"
   }
@@ -36,7 +37,7 @@ foreach name {CWL_ECO_STEP CWL_ECO_SETUP_TARGET CWL_ECO_HOLD_FLOOR CWL_ECO_ROUND
 set target $::env(CWL_ECO_SETUP_TARGET)
 set floor $::env(CWL_ECO_HOLD_FLOOR)
 
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/$::env(CWL_ECO_INPUT)
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -27,7 +27,7 @@ case $stage in
     inputs="flow/common/backend.mk"
     previous=cts ;;
   eco)
-    inputs="flow/common/backend.mk flow/common/route_eco.tcl"
+    inputs="flow/common/backend.mk flow/common/route_eco.tcl flow/common/route_slew.tcl"
     previous=route ;;
   final)
     inputs="flow/common/backend.mk"

@@ -32,3 +32,8 @@ export CWL_MACRO_CLOCK_LEVEL = 1
 # stage and +50.2 ps once routed, against sign-off's port skew limit of
 # 44.4 ps (runs/gather_port_clocks.rst).
 export CWL_PORT_CLOCK_LIMIT = 25
+
+# Split nets whose routed slew at SS or FF exceeds 290 ps, against the
+# library's 320 ps: in the sign-off build of 53cc4fe one select net of bank
+# 2's read mux routed at 340 ps at FF (runs/gather_route_slew.rst)
+export CWL_ECO_SLEW_TARGET = 290
