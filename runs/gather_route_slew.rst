@@ -61,3 +61,17 @@ On a copy of the 53cc4fe build's routed gather (7 threads):
    route_slew: 1 nets over 290 ps
    route_slew: net8180, 59 loads; 30 far ones on eco_slew_net_112836 behind a BUFx6f_ASAP7_75t_L at (92.1, 75.0) um
    route_slew: 1 cells moved in legalization; 2 nets to route again
+
+Detailed routing of the two nets took the step 25 minutes and ended with no
+violation. The ECO's second extraction and its swaps on that database then
+read:
+
+.. code-block:: text
+
+   route_eco: before, setup 0.6 ps at WC, hold 11.6 ps at BC; target 5 ps, hold floor 10 ps
+   route_eco: after 6 swaps (0 refused for hold), setup 6.1 ps at WC, hold 11.6 ps at BC
+
+against -6.3 before and +6.5 ps after 7 swaps in the 53cc4fe build. Timed
+on the result with every limit tightened to 280 ps, no cell pin was over at
+WC or BC; only the port ``fwd_query_valid`` (351.2 ps) was listed. The
+routed figures at sign-off are those of the next sign-off build.
