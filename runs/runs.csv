@@ -69,3 +69,5 @@ gather_cts_1727b12,cwl_gather,cts,-72.8,-2248.3,15.0,,,,,,40115,1727b12
 signoff_35ae781_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,35ae781
 signoff_35ae781_gather,cwl_gather,signoff,9.6,0.0,8.6,0,0,4945.8,56.2,9.9,39529,35ae781
 signoff_35ae781_top,cwl_top,signoff,31.4,0.0,4.6,0,0,2790.0,76.9,9.1,17525,35ae781
+gather_cts_no_static_levels,cwl_gather,cts,20.5,0.0,15.0,,,,,,,53cc4fe
+signoff_53cc4fe_gather,cwl_gather,signoff,6.9,0.0,11.6,0,0,4900.1,56.0,,38845,53cc4fe
