@@ -71,3 +71,6 @@ signoff_35ae781_gather,cwl_gather,signoff,9.6,0.0,8.6,0,0,4945.8,56.2,9.9,39529,
 signoff_35ae781_top,cwl_top,signoff,31.4,0.0,4.6,0,0,2790.0,76.9,9.1,17525,35ae781
 gather_cts_no_static_levels,cwl_gather,cts,20.5,0.0,15.0,,,,,,,53cc4fe
 signoff_53cc4fe_gather,cwl_gather,signoff,6.9,0.0,11.6,0,0,4900.1,56.0,,38845,53cc4fe
+signoff_b382b4c_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,b382b4c
+signoff_b382b4c_gather,cwl_gather,signoff,6.8,0.0,11.6,0,0,4900.2,56.0,10.2,38846,b382b4c
+signoff_b382b4c_top,cwl_top,signoff,41.9,0.0,2.9,0,0,2780.2,76.9,9.1,17517,b382b4c

@@ -76,6 +76,41 @@ Fix
 - The top's hold margin in the flow rises from 8 to 10 ps, which covers the
   1.3 ps spread measured on the scan hop.
 
-Not yet run: a full clean build with both changes, and a second one to show
-that the top repeats from end to end. The partitions were not examined,
-since they matched to the last digit.
+Two top builds of one commit
+----------------------------
+
+The sign-off build of b382b4c (``signoff_b382b4c.rst``) built the top at 7
+threads (``NUM_CORES=7``) from an empty folder. A second top build ran beside
+it from another empty folder, on the same partition views, with the same
+command and thread count (``make final-cwl_top BUILD=... CWL_TOP_ABSTRACTS=...
+CWL_TOP_NEEDS= NUM_CORES=7``, at low priority). Every stage's database
+came out equal by checksum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Sign-off build
+     - Second build
+   * - 1_synth.odb, 2_floorplan.odb, 3_place.odb, 4_cts.odb
+     - equal
+     - equal
+   * - 5_1_grt.odb, 5_2_route.odb, 5_route.odb
+     - equal
+     - equal
+   * - 6_final.odb, 6_final.v, 6_final.def
+     - equal
+     - equal
+   * - 6_final.spef
+     - differs in the ``*DATE`` line only
+     -
+   * - 6_final.gds
+     - equal as layouts (KLayout's layout comparison); the files differ in
+       their time stamps
+     -
+
+So the top repeats from end to end at a fixed thread count. The second
+build was not judged, since its databases equal the judged ones. The
+gather's tree stage also gave an equal database twice from one placement
+(the 53cc4fe build and a development run, ``signoff_53cc4fe.rst``); no
+second full partition build was compared.
