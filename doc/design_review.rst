@@ -128,11 +128,11 @@ final netlists.
        needed up to 12 cycles with (row + level + slot) mod 4, and the
        mapping changed after release 1.1 (DR12).
      - Bench ``pan`` (slots in rotation, then one slot); model ``sweep``.
-     - closed in the model and the bench: model ``sweep`` 11.00 cycles at
-       depths 4 and 2, bench ``pan`` 11.00 at commit 35ae781
-       (:doc:`../runs/bank_mapping`). The sign-off build of 35ae781 failed
-       on the gather's clock tree (:doc:`../runs/signoff_35ae781`), so no
-       release carries it yet.
+     - closed: model ``sweep`` 11.00 cycles at depths 4 and 2, bench
+       ``pan`` 11.00 at commit 35ae781 (:doc:`../runs/bank_mapping`), and in
+       release 1.2, whose sign-off build of b382b4c passed at every level
+       with ``pan_one_slot_interval_cycles`` 11.0 in every level's bench
+       (:doc:`../runs/signoff_b382b4c`)
    * - DR10
      - The DMA may refill a slot while an accepted query of that slot waits,
        and a buffered fill may be overtaken by a later query of its slot.
@@ -178,9 +178,10 @@ final netlists.
        a bank, and the chosen one at 11.00. The scheduler synthesis
        (``scripts/scheduler_depth.sh``) gives the loop 10 levels against
        13, so no deeper, but 526 ps against 448 ps, which fails the
-       script's own delay line. The gather's sign-off build of 35ae781
-       meets setup at +9.6 ps (release 1.1: +8.5 ps)
-       (:doc:`../runs/signoff_35ae781`)
+       script's own delay line. The gather's sign-off build of b382b4c
+       (release 1.2) meets setup at +6.8 ps (release 1.1: +8.5 ps), on a
+       request buffer to scheduler path
+       (:doc:`../runs/signoff_b382b4c`)
    * - DR14
      - With two levels on one offset, a centred lone query conflicts with
        itself and ends at cycle 27 or later.
@@ -208,5 +209,8 @@ final netlists.
      - Each release is named by its commit and rebuilt from it; the change
        is a new release built by the same scripts.
      - README and :doc:`integration` (Handover note).
-     - closed in the text; the first build of release 1.2's candidate
-       (35ae781) failed on the gather's clock tree
+     - closed: release 1.2 was built from b382b4c by the same scripts,
+       with the tree stage and route ECO fixes that the failed builds of
+       35ae781 and 53cc4fe called for, and signed off
+       (:doc:`../runs/signoff_b382b4c`); README and :doc:`integration`
+       name each release by its commit

@@ -401,37 +401,41 @@ your library.
 Handover note
 -------------
 
-Release 1.1 is **signed off**. It was built by one
-``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit 73db046
-with an empty build folder (``runs/signoff_73db046.rst``), which gave
+Release 1.2 is **signed off**. It was built by one
+``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit b382b4c
+with an empty build folder (``runs/signoff_b382b4c.rst``), which gave
 SIGNOFF PASS for ``cwl_lane``, ``cwl_gather`` and ``cwl_top``; ``signoff
 run --release`` on the same build gave SIGNOFF PASS at each of the three
-levels. Flat timing of the whole engine met setup (+8.5 ps at SS) and hold
-(+1.7 ps at FF) in both modes, every scan chain shifted, and the four-state
-reset check, the floorplan, scan and Vt check and the hand-off checks
-passed. The build is recorded in commit bb7523d. To rebuild release 1.1,
-check out commit 73db046 and run ``make -j2 NUM_CORES=7 signoff`` with an
-empty build folder; take the hand-off views from that build.
+levels. Flat timing of the whole engine met setup (+7.1 ps at SS) and hold
+(+5.2 ps at FF) in both modes, every scan
+chain shifted, and the four-state reset check, the floorplan, scan and Vt
+check and the hand-off checks passed. To rebuild release 1.2, check out
+commit b382b4c and run ``make -j2 NUM_CORES=7 signoff`` with an empty
+build folder; take the hand-off views from that build.
 
-The repository's head is not a release. It changes the gather's bank
-mapping (``doc/plan.rst``, Banks) so that a steady pan on one slot meets
-11 cycles a query (``runs/bank_mapping.rst``), and makes the top's global
-routing repeat (``runs/top_repeatability.rst``). Its sign-off build of
-commit 35ae781 (``runs/signoff_35ae781.rst``) passed for the lane but
-failed for the gather on its clock tree (clock slew 138.5 ps, port skew
-53.9 ps) and for the top on its port skew (49.2 ps) and the gather's
-verdict; setup and hold were met at every level. It becomes release 1.2
-only once one ``make signoff`` from a clean checkout passes at every
-level. Ports, constraints and budgets are those of release 1.1.
+Release 1.2 changes, against release 1.1, the gather's bank mapping for
+reads and fills (``doc/plan.rst``, Banks), so that a steady pan on one slot
+meets 11 cycles a query (11.00 in the model and the bench;
+``runs/bank_mapping.rst``), the request buffer's and the scheduler's entry
+loading inside the gather, and the flow's clock tree and route ECO scripts
+(``runs/gather_clock_tree_levels.rst``, ``runs/gather_route_slew.rst``).
+Ports, constraints, budgets and the lane are release 1.1's, so a parent
+that holds release 1.1 takes release 1.2 with no change at its side; the
+gather's views and GDS are new.
+
+Release 1.1 was built from commit 73db046 and recorded in bb7523d
+(``runs/signoff_73db046.rst``, signed off); release 1.0 from 9a5bd28,
+recorded in a7775e7 and 0ab56ec (not signed off). Each is rebuilt the same
+way from its own commit. The repository carries no tags; releases are named
+by their commits.
 
 What a user should still know:
 
-- Release 1.1 misses one requirement: a steady pan on one slot takes 12
-  cycles per query against 11.0 (DR9). The head meets it at 11.00 in the
-  model and the bench, but is not signed off. The bench's workload meets
-  the rate at 10.06 cycles in release 1.1.
-- The top's worst hold path, a scan hop inside the window merge, holds by
-  1.7 ps at FF, in the top's sign-off and in flat timing alike.
+- The top's hold is thin: +2.9 ps at SS on a scan hop inside the query
+  unit (``credits[0]`` into ``req_valid``'s SI) and +5.2 ps at FF into the
+  window merge, in the top's sign-off.
+- Lone queries whose levels meet in a bank can take up to 34 cycles; the
+  30-cycle latency bound holds for queries without bank conflicts (26).
 - Every timing figure through the SRAMs and register files rests on their
   typical-only views with a 10% derate, and the top's sign-off times the
   partitions by their abstracts, whose views carry late arcs only (see

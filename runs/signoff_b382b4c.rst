@@ -138,3 +138,25 @@ The project's own checks in the same run
 - Scan shift: every chain of the three netlists shifts (gather chains of
   493 and 494 flops, top chains of 1,530 to 1,536 through the gather and
   the four lanes), and every broken netlist fails.
+- Four-state reset check: XCHECK PASS (no unknown control output, 9 beats).
+- Flat timing with every level's SPEF: verdict met, and every bad input
+  stopped the run.
+
+  .. code-block:: text
+
+     mode  corner  check  worst_slack_ps  tns_ps  violations  endpoint
+     func  WC      setup  7.1             0.0     0           u_gather/u_scheduler.bank_rows[105]$_SDFF_PP0_/D
+     func  BC      hold   5.2             0.0     0           u_window_merge.g_lane[0].u_buffer.g_entry[3].stored[18]$_DFF_P_/D
+     scan  WC      setup  344.3           0.0     0           u_reset_sync.first_stage$_DFF_P_/D
+     scan  BC      hold   5.2             0.0     0           u_window_merge.g_lane[0].u_buffer.g_entry[3].stored[18]$_DFF_P_/D
+
+- Hand-off views: written; every SDC (six) read back in plain OpenSTA and
+  passed, both LEFs matched the top's placement and connections, and every
+  bad case failed on each of its faults.
+
+The run ended with ``signoff: exit 0`` at 04:06 (3 h 36 min, with the
+second top build and the three ``--release`` runs beside it).
+
+The routed gather picture ``cwl_gather_route.png`` was drawn from this
+build (``make route-picture-cwl_gather``). The top and lane pictures are
+release 1.1's; the lane's layout is unchanged.

@@ -11,32 +11,24 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-**Releases.** Release 1.1, built from commit 73db046 and recorded in
-bb7523d, is signed off at every level: one `make -j2 NUM_CORES=7 signoff`
-from a clean checkout of 73db046 with an empty build folder
-(`runs/signoff_73db046.rst`) gave SIGNOFF PASS for the lane, the gather
-partition and the top, flat timing was met in both modes, every scan chain
-shifted, the four-state reset check and the floorplan, scan and Vt check
-passed, and `signoff run --release` gave SIGNOFF PASS at each level.
-Release 1.0 was built from commit 9a5bd28 and recorded in a7775e7 and
-0ab56ec (not signed off). Rebuild a release by checking out its build
-commit and running `make -j2 NUM_CORES=7 signoff` with an empty build
-folder (`doc/integration.rst`, Handover note).
-
-**Head: release 1.2 in progress, not signed off.** Release 1.1 missed one
-requirement: a steady pan on one slot took 12.00 cycles per query against
-11.0. The head changes the gather's bank mapping for reads and fills
-(`doc/plan.rst`, Banks), chosen with the cycle model
-(`runs/bank_mapping.rst`), so that every steady pan on one slot takes 11.00
-cycles in the model and in the bench. One `make -j2 NUM_CORES=7 signoff` of
-commit 35ae781 from a clean checkout (`runs/signoff_35ae781.rst`) gave
-SIGNOFF PASS for the lane, but SIGNOFF FAIL for the gather partition on its
-clock tree alone (clock slew 138.5 ps against 60, port skew 53.9 ps against
-44.4; setup +9.6 ps and hold +8.6 ps are met) and for the top on its own
-port skew (49.2 ps on three port registers) and on the gather's verdict.
-These misses stand in `signoff/pending`. Commit 042c63c makes the top's
-global routing repeat between builds (`runs/top_repeatability.rst`). The
-targets below are release 1.1's figures unless a row names the head.
+**Releases.** Release 1.2, built from commit b382b4c, is signed off at
+every level: one `make -j2 NUM_CORES=7 signoff` from a clean checkout of
+b382b4c with an empty build folder (`runs/signoff_b382b4c.rst`) gave
+SIGNOFF PASS for the lane, the gather partition and the top, flat timing
+was met in both modes, every scan chain shifted, the four-state reset check,
+the floorplan, scan and Vt check and the hand-off checks passed, and
+`signoff run --release` gave SIGNOFF PASS at each level. Release 1.2
+changes the gather's bank mapping for reads and fills (`doc/plan.rst`,
+Banks), chosen with the cycle model (`runs/bank_mapping.rst`), so that a
+steady pan on one slot takes 11.00 cycles a query in the model and in the
+bench, where release 1.1 took 12.00; its ports, constraints and budgets
+are release 1.1's. Release 1.1 was built from commit 73db046 and recorded
+in bb7523d (signed off, `runs/signoff_73db046.rst`); release 1.0 was built
+from commit 9a5bd28 and recorded in a7775e7 and 0ab56ec (not signed off).
+Rebuild a release by checking out its build commit and running
+`make -j2 NUM_CORES=7 signoff` with an empty build folder
+(`doc/integration.rst`, Handover note). The repository carries no tags;
+releases are named by their commits.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -46,33 +38,32 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the sign-off build of commit 73db046 (release 1.1,
-`make -j2 NUM_CORES=7 signoff`, `runs/signoff_73db046.rst`) unless its
-source says otherwise. Rows that name the head give the sign-off build of
-commit 35ae781 (`runs/signoff_35ae781.rst`), which is not signed off.
-Paths that touch the SRAMs and register files rest on their
-typical-only views, and the top's own sign-off times the partitions by
-their abstracts, so those figures are estimates.
+Every figure comes from the sign-off build of commit b382b4c (release 1.2,
+`make -j2 NUM_CORES=7 signoff`, `runs/signoff_b382b4c.rst`) unless its
+source says otherwise; release 1.1's figures are in
+`runs/signoff_73db046.rst`. Paths that touch the SRAMs and register files
+rest on their typical-only views, and the top's own sign-off times the
+partitions by their abstracts, so those figures are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sustained rate | at most 11.0 cycles per query | 10.06; head 10.03 | bench `workload`, every level's sign-off run |
-| Sustained rate, steady pan of one slot | at most 11.0 | head 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
+| Sustained rate | at most 11.0 cycles per query | 10.03 (release 1.1: 10.06) | bench `workload`, every level's sign-off run |
+| Sustained rate, steady pan of one slot | at most 11.0 | 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +8.5 ps, top +54.6 ps; flat +8.5 ps in both modes; head: gather +9.6 ps, top +31.4 ps | `signoff run`; `scripts/flat_timing.py` |
-| Hold at FF, routed and extracted | met | lane +16.8 ps, gather +10.8 ps, top +1.7 ps; flat +1.7 ps in both modes; head: gather +8.6 ps, top +4.6 ps | `signoff run`; `scripts/flat_timing.py` |
-| Clock slew at TT | at most 60 ps | lane 21.6, gather 39.3, top 39.0; head: gather 138.5 (fails), top 36.2 | `signoff run` |
-| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 22.1, top 18.7; head: gather 53.9 and top 49.2 (both fail) | `signoff run` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +6.8 ps, top +41.9 ps; flat +7.1 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +5.2 ps at FF in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Clock slew at TT | at most 60 ps | lane 21.6, gather 37.5, top 34.9 | `signoff run` |
+| Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 31.9, top 34.6 | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
-| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 53.1% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
+| Starting utilization | gather 50%, lane 54% | 50% and 54% at floorplan; routed 56.0% and 60.2% | `flow/*/floorplan.mk`, `signoff run` |
 | Channels between partitions | at most 12 um | 11.718, 11.892 and 11.934 um | `scripts/check_floorplan.py` |
 | Outline | 2:1 | 361.80 x 180.90 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells per level | lane 30.3%, gather 11.9%, top 8.6% (routed) | `scripts/check_floorplan.py --routed` |
-| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 0.66%, top 0.94% | `signoff run` (ir) |
-| Power, workload | | lane 24.0 mW, gather 81.5 mW, top 184.2 mW in all | `signoff run` (power) |
+| SLVT share | at most 32% of cells per level | lane 30.3%, gather 10.2%, top 9.1% (routed) | `scripts/check_floorplan.py --routed` |
+| Static IR drop | top 1.8%, partitions 1.2% | lane 0.52%, gather 1.00%, top 0.94% | `signoff run` (ir) |
+| Power, workload | | lane 23.9 mW, gather 83.6 mW, top 185.8 mW in all | `signoff run` (power) |
 | Scan | eight chains per level, every chain shifts | every chain of every level shifts; top chains run through the gather, all four lanes and 501 or 502 top flops | `tests/scan/run_scan.sh` |
-| Cells | about 113,000 (estimate) | 83,592 logic cells at synthesis; planned size corrected | `doc/plan.rst` |
-| Coverage | 90% of lines and branches | 100% at every level | `signoff run` (coverage), in CI |
+| Cells | about 113,000 (estimate) | 89,967 logic cells over all levels (sign-off's `all_levels_cells` at the top; 83,592 in the plan's count at the RTL freeze); planned size corrected | `doc/plan.rst` |
+| Coverage | 90% of lines and branches | lines 100% (lane), 99.65% (gather), 99.76% (top); branches 100% at every level | `signoff run` (coverage), in CI |
 
 ## Layout of the repository
 
@@ -152,32 +143,28 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- Release 1.2 (the head) is not signed off. Its sign-off build of 35ae781
-  failed on the gather's clock tree: the tree stage hung two flops on a
-  third-level branch of the register tree (138.5 ps edge) and loaded the
-  leaf of `u_query_ingress.send_input` with 72 pins (port skew 53.9 ps),
-  and the top's port skew reached 49.2 ps on three registers
-  (`runs/signoff_35ae781.rst`, `signoff/pending`). The gather's tree stage
-  has not been run again with a fix.
 - A synthesis of the scheduler alone at SS gives its grant loop 10 cell
   levels against release 1.1's 13, but 78 ps more delay, so the script's
   own delay line fails (`scripts/scheduler_depth.sh`,
-  `runs/bank_mapping.rst`); the placed gather meets setup at +9.6 ps.
+  `runs/bank_mapping.rst`); the routed gather meets setup at +6.8 ps in
+  release 1.2.
 - One gather mutant survives the bench (29 of 30 caught): a clock gate
   forced open that reloads lane 1's return data while its valid is low,
   which only the gather's own ports show (`runs/mutants.rst`).
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
   with release 1.1's mapping); the 30-cycle bound holds for queries without
   bank conflicts, which the model shows at 26 (`runs/bank_mapping.rst`).
-- Release 1.1's top hold on the scan hop differed between clean builds
-  (+1.7 and +3.0 ps) because global routing on seven threads did not
-  repeat; the top now routes globally on one thread with 2 ps more hold
-  margin. Two builds of one commit with that setting have not been
-  compared end to end (`runs/top_repeatability.rst`).
-- The top's worst hold path, the scan hop from the window merge's
-  `read_pointer` into `write_pointer`, holds by 1.7 ps at FF in the top's
-  sign-off and in flat timing; `read_pointer` is now clocked about 60 ps
-  earlier by its own leaf buffer (`runs/top_port_registers.rst`).
+- The top repeats from end to end at a fixed thread count: two top builds
+  of b382b4c on the same partition views gave equal databases at every
+  stage (`runs/top_repeatability.rst`). Two full builds of the partitions
+  of one commit have not been compared.
+- The top's hold is thin: +2.9 ps at SS on the scan hop from the query
+  unit's `credits[0]` into `req_valid`'s SI, and +5.2 ps at FF into the
+  window merge's lane 0 buffer. The flow holds 10 ps of margin, and
+  sign-off reads less on these paths (`runs/signoff_b382b4c.rst`).
+- The gather's routed slew is repaired by a split of nets over 290 ps
+  after routing (`runs/gather_route_slew.rst`); output ports are left to
+  the parent, and `fwd_query_valid` reads 351 ps at the flow's port load.
 - The partitions' timing views carry late arcs only, so a parent reads hold
   at their outputs too well unless it derates them, as the top's flow does
   (`doc/integration.rst`, `runs/top_merge_hold.rst`).
