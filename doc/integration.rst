@@ -451,7 +451,7 @@ Release 1.0 is **not signed off**. It was built by one
 ``make signoff`` from a clean checkout of commit 9a5bd28, and recorded in
 commits a7775e7 and 0ab56ec (``runs/release_1_0.rst``), which gave SIGNOFF
 PASS for the lane and SIGNOFF OPEN for the top, whose only open check follows the gather. The
-misses stand in ``signoff/pending``:
+misses stood in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1

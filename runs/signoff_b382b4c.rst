@@ -159,4 +159,4 @@ second top build and the three ``--release`` runs beside it).
 
 The routed gather picture ``cwl_gather_route.png`` was drawn from this
 build (``make route-picture-cwl_gather``). The top and lane pictures are
-release 1.1's; the lane's layout is unchanged.
+release 1.1's (the lane's sign-off figures equal release 1.1's).
