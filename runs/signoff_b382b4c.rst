@@ -97,7 +97,9 @@ the same run:
      - 11.9
      - 9.1
 
-The lane's figures equal release 1.1's. The worst paths:
+The lane's figures equal release 1.1's. The gather's worst setup path in
+release 1.1 (73db046) ended at ``u_scheduler.prefer[22]`` (+8.5 ps, in that
+build's flat timing, ``signoff_73db046.rst``). The worst paths here:
 
 .. code-block:: text
 
