@@ -5,6 +5,7 @@ module cwl_bank
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic [LEVELS-1:0]            read_select,
   input  logic [LEVELS-1:0]            level_half,
   input  logic [LEVELS-1:0][7:0]       level_address,
@@ -89,6 +90,6 @@ module cwl_bank
   assign read_data = data_half ? data_hi : data_lo;
 
   // Check the read select
-  assert property (@(posedge clk) disable iff (reset) (read_select & (read_select - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (reset || scan_en) (read_select & (read_select - 1'b1)) == '0);
 
 endmodule

@@ -171,7 +171,7 @@ module cwl_fill_ingress
   assign held_slot = {pending_slot, queued_slot, input_addr[FILL_ADDR_BITS-1 -: SLOT_BITS]};
 
   // Check the queue against the FIFO
-  assert property (@(posedge clk) disable iff (reset) !(input_valid && fifo_full && !pending_load));
-  assert property (@(posedge clk) disable iff (reset) fifo_not_empty == queued_valid[0]);
+  assert property (@(posedge clk) disable iff (reset || scan_en) !(input_valid && fifo_full && !pending_load));
+  assert property (@(posedge clk) disable iff (reset || scan_en) fifo_not_empty == queued_valid[0]);
 
 endmodule

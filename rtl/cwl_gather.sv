@@ -155,6 +155,7 @@ module cwl_gather
   cwl_bank u_bank0 (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .read_select  (bank_read_select[0]),
     .level_half   (level_read_half),
     .level_address(level_read_address),
@@ -169,6 +170,7 @@ module cwl_gather
   cwl_bank u_bank1 (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .read_select  (bank_read_select[1]),
     .level_half   (level_read_half),
     .level_address(level_read_address),
@@ -183,6 +185,7 @@ module cwl_gather
   cwl_bank u_bank2 (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .read_select  (bank_read_select[2]),
     .level_half   (level_read_half),
     .level_address(level_read_address),
@@ -197,6 +200,7 @@ module cwl_gather
   cwl_bank u_bank3 (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .read_select  (bank_read_select[3]),
     .level_half   (level_read_half),
     .level_address(level_read_address),

@@ -115,7 +115,7 @@ module cwl_query_ingress
   end
 
   // Check the credit protocol
-  assert property (@(posedge clk) disable iff (reset) !(skid_push && !skid_pop && skid_valid[1]));
-  assert property (@(posedge clk) disable iff (reset) !(fwd_query_valid && credits == '0));
+  assert property (@(posedge clk) disable iff (reset || scan_en) !(skid_push && !skid_pop && skid_valid[1]));
+  assert property (@(posedge clk) disable iff (reset || scan_en) !(fwd_query_valid && credits == '0));
 
 endmodule

@@ -298,8 +298,8 @@ module cwl_query_unit
   end
 
   // Check the credit protocol
-  assert property (@(posedge clk) disable iff (reset) !buffer_push || !buffer_full);
-  assert property (@(posedge clk) disable iff (reset) tags_in_use <= TAG_BITS'(TAGS));
-  assert property (@(posedge clk) disable iff (reset) credits <= CREDIT_BITS'(REQ_DEPTH));
+  assert property (@(posedge clk) disable iff (reset || scan_en) !buffer_push || !buffer_full);
+  assert property (@(posedge clk) disable iff (reset || scan_en) tags_in_use <= TAG_BITS'(TAGS));
+  assert property (@(posedge clk) disable iff (reset || scan_en) credits <= CREDIT_BITS'(REQ_DEPTH));
 
 endmodule

@@ -115,6 +115,6 @@ module cwl_request_buffer
   assign candidate_blocked = not_empty ? entry_blocked[read_pointer] : input_blocked;
 
   // Check the credit protocol
-  assert property (@(posedge clk) disable iff (reset) !(input_valid && !(admit && !not_empty) && full && !pop));
+  assert property (@(posedge clk) disable iff (reset || scan_en) !(input_valid && !(admit && !not_empty) && full && !pop));
 
 endmodule

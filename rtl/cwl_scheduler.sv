@@ -431,18 +431,18 @@ module cwl_scheduler
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) top == first[0]);
+  assert property (@(posedge clk) disable iff (reset || scan_en) top == first[0]);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || scan_en)
       (bank_users[bank] & (bank_users[bank] - 1'b1)) == '0);
   end
 
   for (genvar position = 0; position < LEVELS; position++) begin : gen_position_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || scan_en)
       !(head_zero[position] && |pick[position])
       && (pick[position] & (pick[position] - 1'b1)) == '0);
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || scan_en)
       !(head_zero[position] || |pick[position]) || position_hit[position]);
   end
 

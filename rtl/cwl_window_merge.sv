@@ -167,14 +167,14 @@ module cwl_window_merge
 
   // Check that the four heads agree on tag and row
   for (genvar lane = 1; lane < LEVELS; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || scan_en)
       !(&head_valid) || head_tag[lane] == head_tag[0] && head_row[lane] == head_row[0]);
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || scan_en)
     !(&head_valid) || head_tag[0] < TAG_BITS'(TAGS) && head_row[0] < ROW_NUMBER_BITS'(WINDOW_ROWS));
 
   // Check the credit protocol
-  assert property (@(posedge clk) disable iff (reset) (buffer_push & buffer_full) == '0);
+  assert property (@(posedge clk) disable iff (reset || scan_en) (buffer_push & buffer_full) == '0);
 
 endmodule
