@@ -24,10 +24,10 @@ if {$mode eq "func"} {
   # Hold scan_en low, since only scan shift raises it.
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode eq "scan"} {
-  # Hold scan_en high for the whole shift.
-  set_case_analysis 1 [get_ports scan_en]
-}
+
+# Scan mode leaves scan_en free under its port budget. The timer passes no
+# clock edge through a clock gate whose test enable is held at 1, so a held
+# scan_en would leave the gated registers and scan_en's own paths untimed.
 
 # Loads and drivers
 set_load 10 [all_outputs]

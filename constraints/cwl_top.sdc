@@ -24,10 +24,10 @@ if {$mode eq "func"} {
   # Hold scan_en low, since only scan shift raises it.
   set_case_analysis 0 [get_ports scan_en]
 }
-if {$mode eq "scan"} {
-  # Hold scan_en high for the whole shift.
-  set_case_analysis 1 [get_ports scan_en]
-}
+
+# Scan mode leaves scan_en free under its port budget. The timer passes no
+# clock edge through a clock gate whose test enable is held at 1, so a held
+# scan_en would leave the gated registers and scan_en's own paths untimed.
 
 # Loads and drivers
 set_load 10 [all_outputs]
@@ -61,14 +61,10 @@ if {$mode eq "scan"} {
 set_input_delay {*}$outside -min 0 $data_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 
-# Flat timing counts the engine's port budgets from the register nearest
-# the whole engine's mean clock arrival, which lies earlier than the top's
-# own mean: 242.5 ps (a lane register) against 265.3 ps at FF in the
-# sign-off build of 257c86e, where scan_en into the SE pins of the top's
-# query unit and reset synchronizer held by 5.8 ps in the top's sign-off
-# and missed by 13.8 ps in flat timing (runs/signoff_257c86e.rst). The
-# flow repairs scan_en against an input 30 ps earlier: those 22.8 ps and
-# 7 ps more, beside its 8 ps hold margin. Sign-off's modes are unchanged.
+# Flat timing counts the port budgets from the register nearest the whole
+# engine's mean clock arrival, which lies up to 23 ps before the top's own
+# mean at FF. The flow repairs scan_en against an input 30 ps early to cover
+# that, beside its hold margin.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -min -30 [get_ports scan_en]
 }

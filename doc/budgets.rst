@@ -428,7 +428,7 @@ Modes in the files
 Each SDC selects its mode from ``CWL_MODE``, else from ``SIGNOFF_MODE``:
 
 - ``func``: 888 ps, ``scan_en`` held at 0.
-- ``scan``: 10 ns, ``scan_en`` held at 1, all ports at 40%.
+- ``scan``: 10 ns, ``scan_en`` free, all ports at 40%.
 - ``flow`` (the default): as ``func`` but with ``scan_en`` left free, so that
   the flow repairs hold on the shift paths too.
 

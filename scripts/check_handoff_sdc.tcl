@@ -248,20 +248,6 @@ if {[llength $differing]} {
 }
 say "$compared figures compared with the project's constraints, [llength $differing] differ"
 
-# Free the ports held high and look again. OpenSTA passes no clock edge
-# through a clock gate whose test enable is held at 1, so the registers
-# behind it are unconstrained in OpenSTA alone, though sign-off times them.
-set held [regexp -all -inline -line {^set_case_analysis 1 \[get_ports \{([^\}]+)\}\]} $text]
-set held [lmap {line port} $held {set port}]
-if {[llength $problems] && [llength $held]} {
-  set first [llength $problems]
-  unset_case_analysis [get_ports $held]
-  set bounded_notes {}
-  set problems [unexplained [setup_report]]
-  if {![llength $problems]} {
-    say "note: $first endpoints are unconstrained while [join $held {, }] is held at 1, and none once it is free"
-  }
-}
 foreach note [lsort -unique $bounded_notes] {
   say "note: $note"
 }
