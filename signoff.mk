@@ -59,7 +59,7 @@ scan-shift:
 	bash tests/scan/run_scan.sh build/scan
 
 # Flat timing of the final netlists with extracted parasitics, setup at SS
-# and hold at FF in both modes, and the flat timing script on bad inputs
+# and hold at SS and FF in both modes, and the flat timing script on bad inputs
 flat-timing:
 	python3 scripts/flat_timing.py --bad-input
 	python3 scripts/flat_timing.py

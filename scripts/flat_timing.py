@@ -24,8 +24,9 @@ MACRO_LIBS = [PLATFORM / "lib" / "NLDM" / "fakeram_256x128.lib",
 LEVELS = ("cwl_top", "cwl_gather", "cwl_lane")
 BUILD = ROOT / "build" / "flat"
 
-# Setup at the slow corner, hold at the fast one
-SESSIONS = (("WC", "setup"), ("BC", "hold"))
+# Setup at the slow corner, hold at both
+SESSIONS = (("WC", "setup"), ("WC", "hold"), ("BC", "hold"))
+CORNERS = ("WC", "BC")
 
 # Exit codes. A development run without parasitics exits as one that cannot
 # run, so that it never passes for a result.
@@ -68,7 +69,7 @@ def missing_inputs(netlists, spefs):
 
 
 def run_session(mode, corner, check, netlists, spefs, output, limit):
-    name = f"{mode}_{corner}"
+    name = f"{mode}_{corner}_{check}"
     folder = output / name
     if folder.exists():
         shutil.rmtree(folder)
@@ -183,7 +184,7 @@ def run(results, stage, output, modes, corners, jobs, limit, with_spef):
     failed = [session for session in sessions if session["status"] != "done"]
     if failed:
         for session in failed:
-            say(f"flat: FAIL session {session['mode']} {session['corner']}: {session['last']}")
+            say(f"flat: FAIL session {session['mode']} {session['corner']} {session['check']}: {session['last']}")
         return CANNOT_RUN
     violated = summarize(sessions, output, results, stage, with_spef)
     say(f"flat: report {output / 'flat_timing.txt'}, summary {output / 'flat_timing.json'}")
@@ -269,8 +270,7 @@ def main():
     parser.add_argument("--stage", default="6_final", help="file stem of the netlists and SPEFs")
     parser.add_argument("--out", type=Path, default=BUILD)
     parser.add_argument("--modes", nargs="+", default=["func", "scan"], choices=["func", "scan"])
-    parser.add_argument("--corner", nargs="+", default=[corner for corner, _ in SESSIONS],
-                        choices=[corner for corner, _ in SESSIONS])
+    parser.add_argument("--corner", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--jobs", type=int, default=2, help="sessions side by side, one thread each")
     parser.add_argument("--annotation-limit", type=int, default=5,
                         help="drivers with loads that may lack parasitics")

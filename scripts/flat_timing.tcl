@@ -201,14 +201,6 @@ if {[catch {source $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
-# Free scan_en again in scan mode. The timer passes no clock edge through a
-# clock gate whose test enable is held at 1, which would leave the gated
-# registers unclocked, and a free enable times every shift path as well.
-if {$mode eq "scan"} {
-  unset_case_analysis [get_ports scan_en]
-  say "scan mode: scan_en left free, so that the clock passes the clock gates"
-}
-
 # Derate the memories, since they have a typical view only
 set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_64x64}]
 if {[llength $memories] != 2} {
