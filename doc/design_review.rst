@@ -51,8 +51,8 @@ final netlists.
        late, so a row is taken twice or the rate halves.
      - serious
      - ``fwd_query``, ``req`` and ``row`` use valid with credits, with
-       four-entry receivers. The SoC ports keep valid/ready behind a
-       two-entry skid buffer.
+       four-entry receivers. The query port keeps valid/ready behind a
+       two-entry skid buffer, and the fill port behind the fill buffer.
      - Bench ``backpressure`` (random ``window_ready``, no lost or repeated
        beat).
      - closed by bench ``backpressure``
@@ -191,7 +191,8 @@ final netlists.
      - Model ``sweep`` (every first row -10 to 16 at all levels) and
        ``latency``; bench ``latency``.
      - closed: conflict-free lone queries at 26 (margin 4), the latency
-       table at 30 as before; bench ``latency`` 26
+       table at 32 over the four level pointer phases (its queries meet in
+       a bank); bench ``latency`` 26
    * - DR15
      - The plan stated the bank mapping in three places with a stale
        formula.

@@ -11,8 +11,8 @@ clock, ``clk``, at 888 ps in mission mode and 10 ns in scan shift. The
 formats and handshakes of the ports are in :doc:`interface`, and the design
 itself in :doc:`plan`.
 
-The design is not yet signed off. The handover note at the end gives its
-state, what was run and which figures are estimates.
+The handover note at the end names the signed-off release, what was run
+and which figures are estimates.
 
 Ports and budgets
 -----------------
@@ -109,6 +109,8 @@ latest of them, and feeds the clock pin of each partition from a root
 buffer of its own beside ``clk``. Each
 partition branch is delayed until the partition's registers see the clock
 when the top's registers do. Every register is clocked at the rising edge.
+In mission mode ``clk`` may stop, or run slower than 888 ps, at any time;
+the engine counts edges, not time.
 
 The clock arrival at the port registers, measured by the flat timing of
 the sign-off build of commit 73db046 (``runs/signoff_73db046.rst``, midway
@@ -235,15 +237,17 @@ its output. The SRAMs and register files are not on the chains.
 Shift with ``scan_en`` high and ``clk`` at 10 ns (mode ``scan``). In that
 mode every port is timed to 40% of the period. Mode ``func`` times
 ``scan_en`` held low, so change it only while the clock runs at the shift
-rate or is stopped, never between two 888 ps edges.
+rate or is stopped, never between two 888 ps edges. While ``scan_en`` is
+high the engine's state and outputs are undefined: hold ``query_valid`` and
+``fill_valid`` low, and reset the engine after the shift.
 
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``, with their pins on the M9 straps.
-M8 and M9 carry straps 1.6 um wide at a pitch of 21.6 um over the whole
-die, and M7 straps 0.544 um wide at 10.8 um reach down to the partitions'
-M6 supply pins. The top's own rows are fed by M1 and M2 rails and M5 and M6
+Over the whole die, M7 carries straps 0.544 um wide and M8 straps 1.6 um
+wide, both at a pitch of 5.4 um, and M9 straps 1.6 um wide at 10.8 um. The
+M7 straps reach down to the partitions' M6 supply pins. The top's own rows are fed by M1 and M2 rails and M5 and M6
 straps at 5.4 um. Inside each partition the M6 straps at 5.4 um, M5 straps
 and M1 and M2 rails form the grid, with M5 straps every 1.08 um over the
 memories.
@@ -263,19 +267,19 @@ workload's power, with 5 mW for each ``fakeram_256x128`` and 2 mW for each
      - Run
    * - ``cwl_lane``
      - 1.2%
-     - 0.53%
+     - 0.52%
      - 23.9 mW
-     - third route, working tree of b75376c
+     - sign-off build of b382b4c
    * - ``cwl_gather``
      - 1.2%
-     - 0.83%
-     - 82.7 mW
-     - second route, working tree of b75376c
+     - 1.00%
+     - 83.6 mW
+     - sign-off build of b382b4c
    * - ``cwl_top``
      - 1.8%
-     - VDD 2.98%, VSS 2.48% (miss, estimate)
-     - 185.2 mW in all, 178.5 mW of it in the partitions and memories
-     - first route, c2942f9
+     - 0.94%
+     - 185.8 mW in all
+     - sign-off build of b382b4c
 
 The power figures rest on the memories' fixed powers and typical-only
 views, and the top counts each partition with the power of its own run, so

@@ -86,9 +86,9 @@ takes place at every rising edge of ``clk`` at which valid and ready are both
 high. Once valid is high, the sender must hold valid and data until the
 transfer. The engine holds ``window_valid`` and ``window_data`` in the same
 way. ``query_ready`` and ``fill_ready`` come from registers and may fall
-without a transfer. Each is backed by a two-entry skid buffer, so the sender
-may offer a packet in every cycle and the engine takes one in every cycle in
-which it has room.
+without a transfer. ``query_ready`` is backed by a two-entry skid buffer,
+and ``fill_ready`` by the fill buffer, so the sender may offer a packet in
+every cycle and the engine takes one in every cycle in which it has room.
 
 Query and configuration packets
 -------------------------------
@@ -404,6 +404,8 @@ Reset
 register at each level give every level the same synchronous reset, three
 rising edges after ``rst_n`` changes. Hold ``rst_n`` low for at least four
 rising edges of ``clk``, which gives every level at least two edges of reset.
+``rst_n`` needs no minimum high time; the levels leave reset, three edges
+after it rises, for as many edges as it stays high.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +452,8 @@ the third edge. Every port behaves as follows around reset.
      - A row whose SRAM write was granted at or before the third edge is
        written whole. Every other row in the fill path is lost, a row that
        transfers at the third edge included. No row is ever written in
-       part.
+       part. At most the last six rows that transferred up to the third
+       edge are lost; send those again.
      - ``fill_ready`` stays low until the fourth edge after ``rst_n``
        rises.
    * - Window
@@ -469,6 +472,9 @@ or resource. Where the order is free, the table says so.
 
 Crop SRAMs and the fill path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no read of its SRAM and no fill ahead of it, a fill's write is granted
+at the third edge after its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +495,8 @@ Crop SRAMs and the fill path
        behind it waits too.
    * - Fill of a slot whose crop is being read (the query accepted first)
      - Not allowed. Refill a slot only after the last beat of its last query
-       has transferred on the window port. The gather does not hold such a
+       has transferred on the window port. A reset ends every query, so
+       after it any slot may be refilled. The gather does not hold such a
        fill back. It is written in the first cycle in which its SRAM has no
        read, between the query's row reads, so the window may mix old and
        new rows.
@@ -503,10 +510,13 @@ Crop SRAMs and the fill path
    * - ``fill_ready`` low
      - No transfer takes place. Hold ``fill_valid`` and the row until
        ``fill_ready`` is high. The rows already taken are written in order
-       and none is lost. ``fill_ready`` falls when fewer than two of the
-       fill buffer's four entries are free, and rises again when one is free.
-       When the DMA fills only the half of the slots that no query reads,
-       ``fill_ready`` stays high and the port takes a row every cycle.
+       and none is lost. ``fill_ready`` is high while two or more of the
+       fill buffer's four entries are free after an edge, low while none
+       is, and the inverse of its last value while one is. The fill path
+       holds at most six rows: the input register, the four-entry buffer
+       and the pending write. When the DMA fills only the half of the slots
+       that no query reads, ``fill_ready`` stays high and the port takes a
+       row every cycle.
 
 Query unit and tags
 ~~~~~~~~~~~~~~~~~~~
@@ -588,6 +598,8 @@ Window port
        not change until it transfers. The output buffer holds two beats.
        The merge then stops, the four-entry row buffers fill and the lanes
        stop on their credits. Once all six tags are in use and the query
-       buffers are full, ``query_ready`` falls. Fills go on.
+       buffers are full, ``query_ready`` falls. From an idle engine it takes
+       at least ten packets before ``query_ready`` falls; the exact number
+       is free. Fills go on.
    * - ``window_ready`` high while ``window_valid`` is low
      - Nothing happens.

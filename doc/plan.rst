@@ -148,8 +148,10 @@ crossbar. A zero row takes the same three edges.
 Latency budget
 --------------
 
-Cycles count from the edge at which the query transfers on the top's port,
-without bank conflict or back-pressure.
+Cycles count from the edge at which the query transfers to the edge at
+which its last beat transfers. The 30-cycle bound holds when neither the
+query nor any query ahead of it meets a bank conflict, with ``window_ready``
+high.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +465,13 @@ levels need one bank for the same row index, over every set of first rows
 from -10 to 16 at the four levels (77,925 of the 531,441 sets). The centred
 query is one of them. A query whose levels do meet in a bank takes up to 34
 cycles, against 32 with release 1.1's mapping. The 30-cycle bound holds
-without bank conflicts. In the latency table of
-``python3 model/cwl_model.py latency``, which moves level 0 from -10 to 16
-while the other levels stay at row 4, the worst is 30 cycles, as before.
+without bank conflicts. The latency table of
+``python3 model/cwl_model.py latency`` moves level 0 from -10 to 16 while the
+other levels stay at row 4. Nothing ties a query's acceptance to the phase of
+the rotating level pointer, and over its four phases the worst of the table
+is 32 cycles (level 0 at first rows 2, 3 and 7, with the query offered one
+or two cycles later than the table offers it). These queries have levels
+that meet in a bank.
 
 Verification
 ------------
