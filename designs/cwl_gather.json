@@ -74,7 +74,7 @@
       "+test=fill_read",
       "+test=extreme",
       "+test=timing",
-      "+test=reset_mid",
+      "+test=reset_mid +then=scan_mid",
       "+test=reset_min",
       "+test=credits",
       "+test=random +seed=1"

@@ -481,7 +481,8 @@ window from the formulas in :doc:`interface` (Window computation), using its
 own copy of the crops that it has filled and of the configuration registers.
 It compares each beat as it transfers and counts every window back. Sign-off
 runs the same twelve runs at every level, which is the most that it allows.
-You select a run with ``+test=NAME``.
+You select a test with ``+test=NAME``, and ``+then=NAME`` runs a second test
+in the same simulation after it.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +511,11 @@ You select a run with ``+test=NAME``.
    * - ``timing``
      - A fixed stream in which every acceptance and every beat must fall on
        the edge that the reference model gives.
-   * - ``reset_mid``
-     - Resets in sustained traffic and after a configuration change.
+   * - ``reset_mid``, then ``scan_mid``
+     - Resets in sustained traffic and after a configuration change. Then
+       20 queries near their anchors back to back, a stop of the clock, 300
+       scan shift cycles at 10 ns with random ``scan_in`` and the design's
+       assertions on, a reset, and checked traffic.
    * - ``reset_min``
      - The reset sweep described below.
    * - ``credits``

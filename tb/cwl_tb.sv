@@ -36,6 +36,14 @@ module cwl_tb;
   localparam int PAN_WARM_UP = 60;
   localparam int PAN_MEASURED = 120;
 
+  // Scan shift
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real SCAN_SETTLE_NS = 5.0;
+  localparam int SCAN_SHIFTS = 300;
+  localparam int SCAN_QUERIES = 20;
+  localparam int SCAN_TAIL_EDGES = 60;
+  localparam int SCAN_NEAR_PIXELS = 12;
+
   // Packet fields
   localparam int SLOT_LSB = 90;
   localparam int PIXEL_X_LSB = 78;
@@ -1097,27 +1105,41 @@ module cwl_tb;
   logic file_timing_ready_check[TIMING_EDGES];
 
   // Clock
+  // A test may hold the clock low between cycles and restart it at another period
+  real functional_half_ns;
+  real clock_half_ns;
+  bit clock_hold = 1'b0;
+
   initial begin
     real period_ns;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.888;
     end
+    functional_half_ns = period_ns / 2.0;
+    clock_half_ns = functional_half_ns;
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      wait (!clock_hold);
+      #(clock_half_ns) clk = 1'b1;
+      #(clock_half_ns) clk = 1'b0;
     end
   end
 
+  // Step the bench at every falling edge, or feed the chains while shifting
   always @(negedge clk) begin
-    core.step(query_ready, fill_ready, window_valid, window_data);
-    rst_n = core.rst_n;
-    query_valid = core.query_valid;
-    query_data = core.query_data;
-    fill_valid = core.fill_valid;
-    fill_addr = core.fill_addr;
-    fill_data = core.fill_data;
-    window_ready = core.window_ready;
-    -> step_done;
+    if (scan_en) begin
+      scan_in = SCAN_CHAINS'(core.random_word());
+    end else begin
+      core.step(query_ready, fill_ready, window_valid, window_data);
+      rst_n = core.rst_n;
+      query_valid = core.query_valid;
+      query_data = core.query_data;
+      fill_valid = core.fill_valid;
+      fill_addr = core.fill_addr;
+      fill_data = core.fill_data;
+      window_ready = core.window_ready;
+      -> step_done;
+    end
   end
 
   // Test helpers
@@ -1190,6 +1212,18 @@ module cwl_tb;
   function automatic real interval(int first, int last);
     return real'(core.accept_edge[last] - core.accept_edge[first]) / real'(last - first);
   endfunction
+
+  // Finish the cycle in progress and hold the clock low
+  task automatic stop_clock();
+    @(posedge clk);
+    clock_hold = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic start_clock(real half_period_ns);
+    clock_half_ns = half_period_ns;
+    clock_hold = 1'b0;
+  endtask
 
   // Send one query into an idle engine and wait for its window
   task automatic single_query(logic [QUERY_BITS-1:0] packet);
@@ -1731,6 +1765,93 @@ module cwl_tb;
     drain();
   endtask
 
+  // Shift the chains with windows in flight, then reset and check traffic
+  task automatic run_scan_mid();
+    int base;
+    int anchor_x;
+    int anchor_y;
+    prefill(32'hffff_ffff);
+    core.query_mask = 32'h0000_ffff;
+    core.ready_pct = 100;
+
+    // Queue queries near their anchors back to back
+    base = core.queries_accepted;
+    for (int index = 0; index < SCAN_QUERIES; index++) begin
+      anchor_x = core.random_range(64, 4031);
+      anchor_y = core.random_range(64, 4031);
+      core.push_query(core.query_packet(index % 16, anchor_x + core.random_range(-SCAN_NEAR_PIXELS, SCAN_NEAR_PIXELS),
+                                        anchor_y + core.random_range(-SCAN_NEAR_PIXELS, SCAN_NEAR_PIXELS),
+                                        core.random_range(0, 255), core.random_range(0, 255), anchor_x, anchor_y), 0);
+    end
+    cycles(SCAN_TAIL_EDGES);
+
+    // Stop offering and let the query on the port transfer. The queries not
+    // yet offered stay queued and go out after the reset.
+    core.drivers_on = 1'b0;
+    while (core.query_on_bus || core.fill_on_bus) begin
+      @(step_done);
+    end
+    $display("%s: scan entry at edge %0d, %0d of %0d queries taken, %0d beats outstanding", core.test_name, core.cycle,
+             core.queries_accepted - base, SCAN_QUERIES, core.expected_beat.size());
+    if (core.expected_beat.size() == 0) begin
+      core.fail("bench error, no window is in flight when the shift starts");
+    end
+
+    // Stop the clock low, then raise scan_en
+    stop_clock();
+    #(SCAN_SETTLE_NS);
+    scan_en = 1'b1;
+    scan_in = SCAN_CHAINS'(core.random_word());
+    #(SCAN_SETTLE_NS);
+
+    // Shift at the scan rate with random chain inputs
+    start_clock(SCAN_PERIOD_NS / 2.0);
+    repeat (SCAN_SHIFTS - 1) begin
+      @(negedge clk);
+    end
+    stop_clock();
+    $display("%s: %0d shift cycles at %0.1f ns done at %0.1f ns", core.test_name, SCAN_SHIFTS, SCAN_PERIOD_NS, $realtime);
+
+    // Lower scan_en and start the reset while the clock is stopped.
+    // Leave the window port unjudged and the assertions off until the reset
+    // has acted, since the shift leaves every register in an arbitrary state,
+    // as at power-up.
+    #(SCAN_SETTLE_NS);
+    scan_en = 1'b0;
+    scan_in = '0;
+    $assertoff(0, dut);
+    core.checks_on = 1'b0;
+    core.start_reset(RESET_EDGES);
+    rst_n = core.rst_n;
+
+    // Write the crops of the queried slots again, since the shift may have
+    // written the SRAMs. Queue them now, so that the waiting queries go out
+    // only after the rows of their slots.
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int row = 0; row < ROWS_PER_SLOT; row++) begin
+        core.push_fill(slot * ROWS_PER_SLOT + row, core.random_row());
+      end
+    end
+    #(SCAN_SETTLE_NS);
+
+    // Return to the functional period
+    start_clock(functional_half_ns);
+    wait_reset();
+    $asserton(0, dut);
+    $display("%s: out of reset after the shift at edge %0d, %0d windows cleared, %0d queries waiting", core.test_name,
+             core.cycle, core.windows_cleared, core.query_queue.size());
+    wait_fills();
+    $display("%s: crops written again at edge %0d", core.test_name, core.cycle);
+
+    // Check the waiting queries, then traffic with fills of the other slots
+    wait_idle();
+    set_kinds(50, 50, 0, 0, 0);
+    start_auto_fill(32'hffff_0000, 1'b0);
+    core.query_auto = 1'b1;
+    wait_queries(core.queries_accepted + 40);
+    drain();
+  endtask
+
   task automatic run_credits();
     int base;
     real measured;
@@ -1798,6 +1919,28 @@ module cwl_tb;
     drain();
   endtask
 
+  string next_test;
+
+  // Pick a test by name
+  task automatic run_test(string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "pan": run_pan();
+      "config": run_config();
+      "backpressure": run_backpressure();
+      "fill_read": run_fill_read();
+      "extreme": run_extreme();
+      "timing": run_timing();
+      "reset_mid": run_reset_mid();
+      "reset_min": run_reset_min();
+      "scan_mid": run_scan_mid();
+      "credits": run_credits();
+      "random": run_random();
+      default: core.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main sequence
   initial begin
     // Hold the design's assertions off until the first reset ends, since
@@ -1830,21 +1973,14 @@ module cwl_tb;
     wait_reset();
     $asserton(0, dut);
     $display("%s: out of reset at edge %0d", core.test_name, core.cycle);
-    case (core.test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "pan": run_pan();
-      "config": run_config();
-      "backpressure": run_backpressure();
-      "fill_read": run_fill_read();
-      "extreme": run_extreme();
-      "timing": run_timing();
-      "reset_mid": run_reset_mid();
-      "reset_min": run_reset_min();
-      "credits": run_credits();
-      "random": run_random();
-      default: core.fail($sformatf("unknown test %s", core.test_name));
-    endcase
+    run_test(core.test_name);
+
+    // Run a second test in the same simulation where +then names one
+    if ($value$plusargs("then=%s", next_test)) begin
+      core.test_name = next_test;
+      $display("%s: follows at edge %0d", core.test_name, core.cycle);
+      run_test(next_test);
+    end
     core.finish_run();
   end
 
