@@ -145,7 +145,8 @@ the query, fill and window ports should see ``clk`` one port-register
 insertion delay after the engine's ``clk`` pin, about 450 ps at SS and
 265 ps at FF. Any difference between your registers and that mean comes out
 of your share of the port budget. The top's own sign-off holds its port
-registers within 18.7 ps of their mean at SS (limit 44.4 ps).
+registers within 34.6 ps of their mean at SS (limit 44.4 ps, release 1.2,
+``runs/signoff_b382b4c.rst``).
 
 The SDC of every level finds the reference register with
 ``at_mean_arrival``, which it takes from ``/opt/signoff/sdc.tcl``. If your
@@ -438,8 +439,13 @@ What a user should still know:
 - The top's hold is thin: +2.9 ps at SS on a scan hop inside the query
   unit (``credits[0]`` into ``req_valid``'s SI) and +5.2 ps at FF into the
   window merge, in the top's sign-off.
-- Lone queries whose levels meet in a bank can take up to 34 cycles; the
-  30-cycle latency bound holds for queries without bank conflicts (26).
+- Lone queries whose levels meet in a bank can take up to 34 cycles. The
+  30-cycle latency bound holds when neither the query nor any query ahead
+  of it meets a bank conflict (26 for a lone query).
+- Release 1.2's hand-off scan SDCs hold ``scan_en`` at 1, so plain OpenSTA
+  leaves the registers behind the clock gates and ``scan_en``'s own paths
+  untimed in them. The project's SDCs from commit e6ede12 on leave
+  ``scan_en`` free in mode ``scan``; time shift with those.
 - Every timing figure through the SRAMs and register files rests on their
   typical-only views with a 10% derate, and the top's sign-off times the
   partitions by their abstracts, whose views carry late arcs only (see

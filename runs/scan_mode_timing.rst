@@ -1,0 +1,120 @@
+Scan shift: assertions, scan-mode timing and hold at SS across the levels
+==========================================================================
+
+Three weaknesses of the checks around scan shift were mended in commits
+d2b3491 to 2e40526. None changes a netlist: the gather's synthesized
+netlist of d2b3491 equals that of 651d960 but for source paths, and the
+flow's own mode (``flow``) reads the same constraints as before.
+
+Assertions during a shift
+-------------------------
+
+Every assertion in the RTL was disabled by reset alone. With ``scan_en``
+high every clock gate is open through its test enable, so the window
+merge's row buffers load at every shift edge and its head check fails,
+although a shift is a legal mode and a reset follows it. Each assertion is
+now disabled by ``reset || scan_en``; the bank takes ``scan_en`` for its
+read-select check.
+
+The bench's new test ``scan_mid`` (run after ``reset_mid`` in one
+simulation, ``+then=scan_mid``, since sign-off takes at most twelve runs)
+offers 20 queries back to back, stops the clock with 104 beats still
+outstanding, shifts 300 cycles at 10 ns with random ``scan_in`` and the
+assertions on, resets the engine and checks the traffic that follows.
+``signoff run signoff/cwl_top.toml --only lock,design,bench``, on the RTL
+of 651d960 with the new bench:
+
+.. code-block:: text
+
+   scan_mid: scan entry at edge 4324, 16 of 20 queries taken, 104 beats outstanding
+   [4266000] %Error: cwl_window_merge.sv:170: Assertion failed in cwl_tb.dut.u_window_merge.g_check[1]: 'assert' failed.
+   FAIL  bench        14 of 15 items passed, 116 s
+
+and on d2b3491, at every level (the gather's and the lane's benches run
+through the top):
+
+.. code-block:: text
+
+   scan_mid: out of reset after the shift at edge 4332, 23 windows cleared, 4 queries waiting
+   scan_mid: 154 queries, 1 configuration packets, 1185 beats checked, 131 windows done, 23 windows cleared by reset, 5180 fills, 4 resets, 5887 edges
+   PASS  bench        15 of 15 items passed, 116 s
+
+The bench keeps its window checks and the assertions off from the fall of
+``scan_en`` until the reset has acted, as at power-up, since the shift
+leaves every register in an arbitrary state. Sign-off's ``gatesim`` in the
+build of 2e40526 (``signoff_2e40526.rst``) ran the test on the lane's and
+the gather's synthesized and final netlists, from three random starts and
+from all ones, and each run passed.
+
+Scan-mode timing
+----------------
+
+Mode ``scan`` held ``scan_en`` at 1 by case analysis at every level and in
+the hand-off scan SDCs. ``scan_en`` into the SE pins and the clock gates'
+test enables was then a constant in both sign-off modes, so no sign-off
+mode timed it at any level. The three SDCs now hold ``scan_en`` only in
+mode ``func``, and mode ``scan`` times it under its 40% input budget.
+
+Sign-off on the same routed partitions, with the constraints of 651d960 (a
+run with ``--only corners,parasitics,slack,constrained`` and its own
+``--out``) and with those of 2e40526 (the build's own judgement). Every
+functional-mode figure is the same in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cwl_lane``, 651d960
+     - ``cwl_lane``, 2e40526
+     - ``cwl_gather``, 651d960
+     - ``cwl_gather``, 2e40526
+   * - Timed endpoints, both modes
+     - 4,806
+     - 5,886
+     - 19,168
+     - 23,174
+   * - Setup, scan, SS (ns, registers and outputs)
+     - 5.732
+     - 5.437
+     - 5.442
+     - 5.311
+   * - Setup, scan, FF (ns, registers and outputs)
+     - 5.859
+     - 5.644
+     - 5.651
+     - 5.551
+   * - Hold, scan, SS (ps)
+     - +40.1
+     - +36.8
+     - +19.4
+     - +19.4
+   * - Hold, scan, FF (ps)
+     - +16.8
+     - +16.8
+     - +11.6
+     - +11.6
+
+With the constraints of 651d960 every worst scan-mode setup path started at
+a data port or a register. With those of 2e40526 the worst setup path of
+each partition starts at ``scan_en``, into a clock gate's test enable or a
+scan flop's SE pin:
+
+.. code-block:: text
+
+   cwl_lane   setup/scan/SS  5.4371 ns  scan_en to u_sender.u_row_gate.u_icg/SE
+   cwl_lane   hold/scan/SS   0.036828 ns  scan_en to u_vertical.differences[26]$_DFF_P_/SE
+   cwl_gather setup/scan/SS  5.3107 ns  scan_en to gen_return[0].u_return_path.u_read_gate.u_icg/SE
+   cwl_gather setup/scan/FF  5.5506 ns  scan_en to u_fill_ingress.u_fifo.g_entry[0].stored[111]$_DFF_P_/SE
+
+The worst scan-mode hold paths of the gather, and the lane's at FF, are
+shift hops and an SRAM write enable, as before. The flow's own mode has
+always left ``scan_en`` free, so its repair covered these paths already.
+
+Flat timing
+-----------
+
+Flat timing ran setup at SS and hold at FF only, and the top's sign-off
+times the partitions by views that carry late arcs only, so the crossings
+between the levels had no hold check at SS with true early delays.
+``scripts/flat_timing.py`` now runs hold at SS as well, in both modes, each
+session in its own folder.

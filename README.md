@@ -30,6 +30,14 @@ Rebuild a release by checking out its build commit and running
 (`doc/integration.rst`, Handover note). The repository carries no tags;
 releases are named by their commits.
 
+Commits d2b3491 to 2e40526 change no netlist and no flow step. The
+design's assertions are off while `scan_en` is high, mode `scan` times
+`scan_en` under its 40% budget at every level, flat timing also checks hold
+at SS, and the bench shifts the scan chains in mid-traffic
+(`runs/scan_mode_timing.rst`). A sign-off build of 2e40526 passed the lane
+and the gather partition and was stopped before the top's judgement ended
+(`runs/signoff_2e40526.rst`), so release 1.2 stays the signed-off release.
+
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
 61.506 um by 67.77 um, from the starting utilizations of 50% and 54%
@@ -152,8 +160,9 @@ the partition (`flow/README.rst`, Hand-off views).
   forced open that reloads lane 1's return data while its valid is low,
   which only the gather's own ports show (`runs/mutants.rst`).
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
-  with release 1.1's mapping); the 30-cycle bound holds for queries without
-  bank conflicts, which the model shows at 26 (`runs/bank_mapping.rst`).
+  with release 1.1's mapping). The 30-cycle bound holds when neither the
+  query nor any query ahead of it meets a bank conflict; the model gives a
+  lone conflict-free query 26 (`runs/bank_mapping.rst`).
 - The top repeats from end to end at a fixed thread count: two top builds
   of b382b4c on the same partition views gave equal databases at every
   stage (`runs/top_repeatability.rst`). Two full builds of the partitions
