@@ -113,8 +113,9 @@ In mission mode ``clk`` may stop, or run slower than 888 ps, at any time;
 the engine counts edges, not time.
 
 The clock arrival at the port registers, measured by the flat timing of
-the sign-off build of commit 73db046 (``runs/signoff_73db046.rst``, midway
-between early and late), is:
+the build of commit 2e40526, whose routed levels give release 1.2's
+sign-off figures (``runs/signoff_2e40526.rst``, midway between early and
+late), is:
 
 .. list-table::
    :header-rows: 1
@@ -127,23 +128,23 @@ between early and late), is:
      - FF range (ps)
    * - Top's own, at the window port and the partition pins
      - 894
-     - 453.6
-     - 441.4 to 468.9
-     - 275.4
-     - 259.3 to 285.5
+     - 428.6
+     - 416.7 to 481.1
+     - 262.2
+     - 252.9 to 277.8
    * - ``u_gather``, query and fill inputs among them
-     - 886
-     - 441.7
-     - 422.1 to 466.2
-     - 254.5
-     - 245.3 to 274.1
+     - 884
+     - 442.8
+     - 415.2 to 475.8
+     - 260.5
+     - 239.8 to 290.3
 
 No figure exists at TT.
 
 You balance your clock to the reference edge. The registers on your side of
 the query, fill and window ports should see ``clk`` one port-register
-insertion delay after the engine's ``clk`` pin, about 450 ps at SS and
-265 ps at FF. Any difference between your registers and that mean comes out
+insertion delay after the engine's ``clk`` pin, about 430 ps at SS and
+262 ps at FF. Any difference between your registers and that mean comes out
 of your share of the port budget. The top's own sign-off holds its port
 registers within 34.6 ps of their mean at SS (limit 44.4 ps, release 1.2,
 ``runs/signoff_b382b4c.rst``).

@@ -55,9 +55,11 @@ test enables was then a constant in both sign-off modes, so no sign-off
 mode timed it at any level. The three SDCs now hold ``scan_en`` only in
 mode ``func``, and mode ``scan`` times it under its 40% input budget.
 
-Sign-off on the same routed partitions, with the constraints of 651d960 (a
+Sign-off on the same routed levels, with the constraints of 651d960 (a
 run with ``--only corners,parasitics,slack,constrained`` and its own
-``--out``) and with those of 2e40526 (the build's own judgement). Every
+``--out``) and with those of 2e40526 (the build's own judgement for the
+partitions, and a run with ``--only corners,parasitics,slack,constrained,clocks``
+for the top, whose judgement the build did not reach). Every
 functional-mode figure is the same in both:
 
 .. list-table::
@@ -106,6 +108,12 @@ scan flop's SE pin:
    cwl_gather setup/scan/SS  5.3107 ns  scan_en to gen_return[0].u_return_path.u_read_gate.u_icg/SE
    cwl_gather setup/scan/FF  5.5506 ns  scan_en to u_fill_ingress.u_fifo.g_entry[0].stored[111]$_DFF_P_/SE
 
+At the top, the timed endpoints rose from 18,662 to 22,710, and every slack
+figure stayed: setup in mode ``scan`` +344.3 ps at SS (``rst_n`` into the
+reset synchronizer's bound), hold +2.9 ps at SS (the scan hop from
+``u_query_unit.credits[0]`` into ``req_valid``'s SI) and +5.2 ps at FF, in
+both modes. The top's clocks check passed with the new scan mode.
+
 The worst scan-mode hold paths of the gather, and the lane's at FF, are
 shift hops and an SRAM write enable, as before. The flow's own mode has
 always left ``scan_en`` free, so its repair covered these paths already.
@@ -118,3 +126,40 @@ times the partitions by views that carry late arcs only, so the crossings
 between the levels had no hold check at SS with true early delays.
 ``scripts/flat_timing.py`` now runs hold at SS as well, in both modes, each
 session in its own folder.
+
+``python3 scripts/flat_timing.py --jobs 4`` with its own ``--out`` on the
+final netlists and SPEFs of the build of 2e40526 (the same files that the
+build's own flat timing step would read), before the build was stopped:
+
+.. code-block:: text
+
+   mode  corner  check  worst_slack_ps  violations  endpoint
+   func  WC      setup  7.1             0           u_gather/u_scheduler.bank_rows[105]$_SDFF_PP0_/D
+   func  WC      hold   2.9             0           u_query_unit.req_valid$_SDFF_PP0_/SI
+   func  BC      hold   5.2             0           u_window_merge.g_lane[0].u_buffer.g_entry[3].stored[18]$_DFF_P_/D
+   scan  WC      setup  344.3           0           u_reset_sync.first_stage$_DFF_P_/D
+   scan  WC      hold   2.9             0           u_query_unit.req_valid$_SDFF_PP0_/SI
+   scan  BC      hold   5.2             0           u_window_merge.g_lane[0].u_buffer.g_entry[3].stored[18]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (ps)
+     - Release 1.2 (b382b4c)
+     - 2e40526
+   * - Setup, SS, both modes
+     - +7.1, +344.3 (scan)
+     - +7.1, +344.3 (scan)
+   * - Hold, SS, both modes
+     - not run
+     - +2.9
+   * - Hold, FF, both modes
+     - +5.2
+     - +5.2
+
+Hold at SS is met in both modes. Its worst path is the top's own scan hop
+inside the query unit, the same path and slack as the top's own sign-off;
+every crossing between the levels holds by 20.5 ps or more at SS (the
+outputs of ``u_lane0``). The verdict line read
+``Verdict: met``. The bad-input runs (``--bad-input``) were not repeated
+on this build; the session checks are unchanged apart from their list.

@@ -10,8 +10,10 @@ flat timing sessions, the design's assertions and the bench
 
 The machine was slower than the one that built release 1.2: the gather's
 detailed route took 83 minutes against about 45, and its slew ECO about
-35. The build was stopped at TOP_STAGE, before the end of the top's
-judgement, so this build signs nothing off.
+35. The top reached its final database at 16:45, and the build was stopped
+during the top's own judgement, since the session had to end. The
+build's make target therefore did not finish, no ``--release`` run was
+made, and this build signs nothing off.
 
 .. code-block:: text
 
@@ -72,3 +74,26 @@ registers and the gather's 44.4 ps over 3,950, against a limit of 500 ps.
 
 Every level's bench, gate-level runs and mutants passed in the same run,
 with the new ``scan_mid`` test after ``reset_mid``.
+
+The top
+-------
+
+On the top's final database of this build, runs with their own ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/cwl_top.toml --only corners,parasitics,slack,constrained,clocks -j 2
+   PASS  parasitics   3 of 3 items passed, 194 s
+   PASS  slack        30 of 30 items passed, 194 s
+   PASS  corners      11 of 11 items passed, 194 s
+   PASS  constrained  19 of 19 items passed, 469 s
+   PASS  clocks       10 of 10 items passed, 469 s
+   figures: period_ns=0.888 setup_slack_ns=0.041934 hold_slack_ns=0.002885 timed_endpoints=22710
+
+Setup +41.9 ps, hold +2.9 ps at SS and +5.2 ps at FF, as in release 1.2.
+Flat timing of the three final netlists with their SPEFs met setup at SS
+and hold at SS and FF in both modes (``scan_mode_timing.rst``). Not run on
+this build: the top's bench, mutants, gate-level, equivalence, layout,
+DRC, LVS, IR and levels checks, the floorplan, scan and Vt check, the scan
+shift simulation, the four-state check, the flat timing script's bad
+inputs and the hand-off views.

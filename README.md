@@ -34,9 +34,12 @@ Commits d2b3491 to 2e40526 change no netlist and no flow step. The
 design's assertions are off while `scan_en` is high, mode `scan` times
 `scan_en` under its 40% budget at every level, flat timing also checks hold
 at SS, and the bench shifts the scan chains in mid-traffic
-(`runs/scan_mode_timing.rst`). A sign-off build of 2e40526 passed the lane
-and the gather partition and was stopped before the top's judgement ended
-(`runs/signoff_2e40526.rst`), so release 1.2 stays the signed-off release.
+(`runs/scan_mode_timing.rst`). A sign-off build of 2e40526 gave SIGNOFF
+PASS for the lane and the gather partition, and its top passed the slack,
+constrained and clocks checks in runs of their own, with flat timing met
+at SS and FF in both modes; the build was stopped during the top's
+judgement (`runs/signoff_2e40526.rst`), so release 1.2 stays the
+signed-off release.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -59,7 +62,7 @@ partitions by their abstracts, so those figures are estimates.
 | Sustained rate, steady pan of one slot | at most 11.0 | 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
 | Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +6.8 ps, top +41.9 ps; flat +7.1 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
-| Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +5.2 ps at FF in both modes | `signoff run`; `scripts/flat_timing.py` |
+| Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +5.2 ps at FF in both modes, and +2.9 ps at SS in both modes on the build of 2e40526 | `signoff run`; `scripts/flat_timing.py` |
 | Clock slew at TT | at most 60 ps | lane 21.6, gather 37.5, top 34.9 | `signoff run` |
 | Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 31.9, top 34.6 | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
@@ -150,6 +153,12 @@ fresh OpenSTA session, and each LEF is compared with the top's placement of
 the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
+
+- No complete `make signoff` of 2e40526 has run: the top's full
+  judgement, the project's own checks on that build, the hand-off views
+  with the new scan SDCs and `signoff run --release` are still to come
+  (`runs/signoff_2e40526.rst`). On the machine that ran it, the build took
+  about 4 h 45 min to the top's final database.
 
 - A synthesis of the scheduler alone at SS gives its grant loop 10 cell
   levels against release 1.1's 13, but 78 ps more delay, so the script's
