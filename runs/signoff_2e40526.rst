@@ -11,7 +11,7 @@ flat timing sessions, the design's assertions and the bench
 The machine was slower than the one that built release 1.2: the gather's
 detailed route took 83 minutes against about 45, and its slew ECO about
 35. The top reached its final database at 16:45, and the build was stopped
-during the top's own judgement, since the session had to end. The
+during the top's own judgement for lack of time. The
 build's make target therefore did not finish, no ``--release`` run was
 made, and this build signs nothing off.
 
