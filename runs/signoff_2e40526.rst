@@ -97,3 +97,19 @@ this build: the top's bench, mutants, gate-level, equivalence, layout,
 DRC, LVS, IR and levels checks, the floorplan, scan and Vt check, the scan
 shift simulation, the four-state check, the flat timing script's bad
 inputs and the hand-off views.
+
+The top's judgement in the build had reached its crossings check before
+the stop, and that check failed in mode ``scan``:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 5 items passed, 238 s
+           fail unlisted/scan: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.first_stage (clk).
+
+With ``scan_en`` free in mode ``scan``, the path from ``rst_n`` into the
+synchronizer's first stage exists in that mode too, and the top's reset
+crossing was listed for mode ``func`` only. The entry in
+``signoff/cwl_top.toml`` now names both modes; ``--only crossings`` with
+it on the same database passed (5 of 5 items). A build of 2e40526 can
+therefore not pass at the top; the next build must be of the commit that
+carries the entry.

@@ -44,5 +44,5 @@ reason = "the flow swaps flops for scan flops and stitches the chains after synt
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous at the pin and enters a two-flop synchronizer"
+modes = ["func", "scan"]
+reason = "rst_n is asynchronous at the pin and enters a two-flop synchronizer; mode scan leaves scan_en free, so the path also exists there"

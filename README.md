@@ -38,8 +38,9 @@ at SS, and the bench shifts the scan chains in mid-traffic
 PASS for the lane and the gather partition, and its top passed the slack,
 constrained and clocks checks in runs of their own, with flat timing met
 at SS and FF in both modes; the build was stopped during the top's
-judgement (`runs/signoff_2e40526.rst`), so release 1.2 stays the
-signed-off release.
+judgement, after its crossings check had failed on the reset crossing in
+mode `scan`, which `signoff/cwl_top.toml` now lists for both modes
+(`runs/signoff_2e40526.rst`). Release 1.2 stays the signed-off release.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -154,8 +155,9 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- No complete `make signoff` of 2e40526 has run: the top's full
-  judgement, the project's own checks on that build, the hand-off views
+- No complete `make signoff` of the commits after release 1.2 has run;
+  the next one must include the top's reset crossing entry for mode `scan`.
+  The top's full judgement, the project's own checks on that build, the hand-off views
   with the new scan SDCs and `signoff run --release` are still to come
   (`runs/signoff_2e40526.rst`). On the machine that ran it, the build took
   about 4 h 45 min to the top's final database.
