@@ -118,6 +118,90 @@ The worst scan-mode hold paths of the gather, and the lane's at FF, are
 shift hops and an SRAM write enable, as before. The flow's own mode has
 always left ``scan_en`` free, so its repair covered these paths already.
 
+Hand-off scan constraints
+-------------------------
+
+The hand-off scan SDCs follow from the three SDCs, so those of release 1.2
+held ``scan_en`` at 1 too. Both sets were written by
+``scripts/handoff_sdc.tcl`` from the final databases and SPEFs of the
+build of 2e40526 (the routed levels of release 1.2), once with the
+constraints of 651d960 and once with those of 2e40526, each into a folder
+of its own, and each read back by ``scripts/check_handoff_sdc.py --modes
+scan`` in plain OpenSTA. The worst slacks are those that the writing
+session printed (``handoff: scan CORNER max|min worst slack``); the
+unconstrained endpoints are ``check_setup -unconstrained_endpoints`` at WC
+in a session of their own, counted by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off scan SDC
+     - ``cwl_lane``, 651d960
+     - ``cwl_lane``, 2e40526
+     - ``cwl_gather``, 651d960
+     - ``cwl_gather``, 2e40526
+     - ``cwl_top``, 651d960
+     - ``cwl_top``, 2e40526
+   * - Setup, WC (ps)
+     - 5,718.05
+     - 5,436.26
+     - 5,438.16
+     - 5,309.08
+     - 344.28
+     - 344.28
+   * - Setup, BC (ps)
+     - 5,849.89
+     - 5,643.35
+     - 5,652.88
+     - 5,552.45
+     - 371.25
+     - 371.25
+   * - Hold, WC (ps)
+     - +49.43
+     - +35.91
+     - +43.22
+     - +19.44
+     - +2.88
+     - +2.88
+   * - Hold, BC (ps)
+     - +19.54
+     - +16.84
+     - +11.61
+     - +11.61
+     - +6.09
+     - +5.18
+   * - Unconstrained endpoints
+     - 1,580
+     - 0
+     - 4,411
+     - 0
+     - 3,625
+     - 0
+   * - Check verdict
+     - FAIL
+     - passed
+     - FAIL
+     - passed
+     - FAIL
+     - passed
+
+With ``scan_en`` held, the unconstrained endpoints were the SI pins of
+registers behind clock gates (lane 866, gather 2,616, top 3,377), D pins
+(591, 352 and 121), the SRAMs' write data pins in the gather (1,024), the
+gather's request data pins at the top (119), and the output ports that such
+registers drive (123, 419 and 8). The check's verdict lines:
+
+.. code-block:: text
+
+   sdc check: FAIL check_setup reports 1580 unconstrained endpoint      (cwl_lane, 651d960)
+   sdc check: FAIL check_setup reports 4411 unconstrained endpoint      (cwl_gather, 651d960)
+   sdc check: FAIL check_setup reports 3625 unconstrained endpoint      (cwl_top, 651d960)
+   sdc check: every hand-off SDC reads cleanly and times as the project's constraints do   (2e40526)
+
+Release 1.2's hand-off check passed these SDCs only because, on finding
+unconstrained endpoints, it freed every port held at 1 and ran
+``check_setup`` again; commit e6ede12 removed that step.
+
 Flat timing
 -----------
 
