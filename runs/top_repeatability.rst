@@ -1,5 +1,5 @@
-Top: repeatability between builds
-=================================
+Repeatability between builds
+============================
 
 Two clean builds of release 1.1's design files (73db046) gave the top
 different figures, while the lane and the gather matched to the last digit:
@@ -113,4 +113,52 @@ So the top repeats from end to end at a fixed thread count. The second
 build was not judged, since its databases equal the judged ones. The
 gather's tree stage also gave an equal database twice from one placement
 (the 53cc4fe build and a development run, ``signoff_53cc4fe.rst``); no
-second full partition build was compared.
+second full partition build was compared there.
+
+Two full builds of the partitions
+---------------------------------
+
+The sign-off builds of 2e40526 (``signoff_2e40526.rst``) and of 523fe21
+(``signoff_523fe21.rst``) each ran ``make -j2 NUM_CORES=7 signoff`` in a
+fresh clone with an empty build folder, on the same machine. The two
+commits differ only in records, documents and the top's sign-off
+configuration, so every input of the partitions' flows is the same. Their
+stage results, compared by checksum (``cmp``) and the GDS by KLayout's
+``strmcmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``cwl_lane``
+     - ``cwl_gather``
+   * - 1_synth.odb to 4_cts.odb, every stage in between
+     - equal
+     - equal
+   * - 1_2_yosys.v
+     - equal once the clone's path in the source attributes is removed
+     - the same
+   * - 5_1_grt.odb
+     - differs (14,560,659 and 14,560,579 bytes)
+     - differs (47,022,380 and 47,022,444 bytes)
+   * - 5_2_route.odb, 5_route.odb, 6_1_fill.odb, 6_final.odb, 6_final.v
+     - equal
+     - equal
+   * - 6_final.spef, 5_4_eco.spef
+     - differ in the ``*DATE`` line only
+     - the same
+   * - 6_final.gds
+     - equal as layouts (``strmcmp`` exit 0); the files differ in their
+       time stamps
+     - the same
+
+The top's stage databases, from 1_synth.odb to 6_final.odb, 6_final.v and
+6_final.def, are equal by checksum, its SPEF differs in the ``*DATE`` line
+only, and its GDS is equal as a layout (``strmcmp`` exit 0).
+``strmcmp`` of the lane's GDS against the gather's, as a bad input,
+printed ``ERROR: Layouts differ`` and exited with 1. The partitions' global
+routes run on seven threads and their databases differ by checksum, as the
+top's did before its global route went to one thread; here the detailed
+routes came out equal all the same, so the two builds give the same
+partitions, but one pair does not show that their global route repeats
+every time.
