@@ -213,5 +213,9 @@ final netlists.
      - closed: release 1.2 was built from b382b4c by the same scripts,
        with the tree stage and route ECO fixes that the failed builds of
        35ae781 and 53cc4fe called for, and signed off
-       (:doc:`../runs/signoff_b382b4c`); README and :doc:`integration`
+       (:doc:`../runs/signoff_b382b4c`); release 1.3 was built from
+       523fe21 the same way and signed off, with every stage's database
+       equal to that of another build of the same flow inputs but the
+       partitions' global route (:doc:`../runs/signoff_523fe21`,
+       :doc:`../runs/top_repeatability`); README and :doc:`integration`
        name each release by its commit

@@ -113,9 +113,8 @@ In mission mode ``clk`` may stop, or run slower than 888 ps, at any time;
 the engine counts edges, not time.
 
 The clock arrival at the port registers, measured by the flat timing of
-the build of commit 2e40526, whose routed levels give release 1.2's
-sign-off figures (``runs/signoff_2e40526.rst``, midway between early and
-late), is:
+release 1.3's sign-off build (``runs/signoff_523fe21.rst``, midway between
+early and late), is:
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +145,8 @@ the query, fill and window ports should see ``clk`` one port-register
 insertion delay after the engine's ``clk`` pin, about 430 ps at SS and
 262 ps at FF. Any difference between your registers and that mean comes out
 of your share of the port budget. The top's own sign-off holds its port
-registers within 34.6 ps of their mean at SS (limit 44.4 ps, release 1.2,
-``runs/signoff_b382b4c.rst``).
+registers within 34.6 ps of their mean at SS (limit 44.4 ps, release 1.3,
+``runs/signoff_523fe21.rst``).
 
 The SDC of every level finds the reference register with
 ``at_mean_arrival``, which it takes from ``/opt/signoff/sdc.tcl``. If your
@@ -271,17 +270,17 @@ workload's power, with 5 mW for each ``fakeram_256x128`` and 2 mW for each
      - 1.2%
      - 0.52%
      - 23.9 mW
-     - sign-off build of b382b4c
+     - sign-off build of 523fe21
    * - ``cwl_gather``
      - 1.2%
      - 1.00%
      - 83.6 mW
-     - sign-off build of b382b4c
+     - sign-off build of 523fe21
    * - ``cwl_top``
      - 1.8%
      - 0.94%
      - 185.8 mW in all
-     - sign-off build of b382b4c
+     - sign-off build of 523fe21
 
 The power figures rest on the memories' fixed powers and typical-only
 views, and the top counts each partition with the power of its own run, so
@@ -407,27 +406,35 @@ your library.
 Handover note
 -------------
 
-Release 1.2 is **signed off**. It was built by one
-``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit b382b4c
-with an empty build folder (``runs/signoff_b382b4c.rst``), which gave
+Release 1.3 is **signed off**. It was built by one
+``make -j2 NUM_CORES=7 signoff`` from a clean checkout of commit 523fe21
+with an empty build folder (``runs/signoff_523fe21.rst``), which gave
 SIGNOFF PASS for ``cwl_lane``, ``cwl_gather`` and ``cwl_top``; ``signoff
 run --release`` on the same build gave SIGNOFF PASS at each of the three
-levels. Flat timing of the whole engine met setup (+7.1 ps at SS) and hold
-(+5.2 ps at FF) in both modes, every scan
-chain shifted, and the four-state reset check, the floorplan, scan and Vt
-check and the hand-off checks passed. To rebuild release 1.2, check out
-commit b382b4c and run ``make -j2 NUM_CORES=7 signoff`` with an empty
-build folder; take the hand-off views from that build.
+levels. Flat timing of the whole engine met setup at SS (+7.1 ps) and hold
+at SS (+2.9 ps) and FF (+5.2 ps) in both modes, and the hand-off checks
+passed. To rebuild release 1.3, check out commit 523fe21 and run
+``make -j2 NUM_CORES=7 signoff`` with an empty build folder; take the
+hand-off views from that build.
 
-Release 1.2 changes, against release 1.1, the gather's bank mapping for
+Release 1.3 changes, against release 1.2, the scan mode of the
+constraints: mode ``scan`` leaves ``scan_en`` free under its 40% input
+budget, so the hand-off scan SDCs time ``scan_en`` into the scan enables
+and the clock gates' test enables and the registers behind the clock
+gates, which release 1.2's left untimed in plain OpenSTA
+(``runs/scan_mode_timing.rst``). The design's assertions are off while
+``scan_en`` is high. The design logic, the flow, mode ``func``, ports and
+budgets are release 1.2's, and every sign-off figure of mode ``func`` is
+the same, so a parent that holds release 1.2 takes release 1.3 by
+replacing the scan SDCs.
+
+Release 1.2, built from commit b382b4c (``runs/signoff_b382b4c.rst``,
+signed off), changed against release 1.1 the gather's bank mapping for
 reads and fills (``doc/plan.rst``, Banks), so that a steady pan on one slot
 meets 11 cycles a query (11.00 in the model and the bench;
 ``runs/bank_mapping.rst``), the request buffer's and the scheduler's entry
 loading inside the gather, and the flow's clock tree and route ECO scripts
 (``runs/gather_clock_tree_levels.rst``, ``runs/gather_route_slew.rst``).
-Ports, constraints, budgets and the lane are release 1.1's, so a parent
-that holds release 1.1 takes release 1.2 with no change at its side; the
-gather's views and GDS are new.
 
 Release 1.1 was built from commit 73db046 and recorded in bb7523d
 (``runs/signoff_73db046.rst``, signed off); release 1.0 from 9a5bd28,
@@ -443,10 +450,9 @@ What a user should still know:
 - Lone queries whose levels meet in a bank can take up to 34 cycles. The
   30-cycle latency bound holds when neither the query nor any query ahead
   of it meets a bank conflict (26 for a lone query).
-- Release 1.2's hand-off scan SDCs hold ``scan_en`` at 1, so plain OpenSTA
-  leaves the registers behind the clock gates and ``scan_en``'s own paths
-  untimed in them. The project's SDCs from commit e6ede12 on leave
-  ``scan_en`` free in mode ``scan``; time shift with those.
+- Hand-off scan SDCs of release 1.2 and earlier hold ``scan_en`` at 1, so
+  plain OpenSTA leaves the registers behind the clock gates and
+  ``scan_en``'s own paths untimed in them; time shift with release 1.3's.
 - Every timing figure through the SRAMs and register files rests on their
   typical-only views with a 10% derate, and the top's sign-off times the
   partitions by their abstracts, whose views carry late arcs only (see

@@ -77,3 +77,6 @@ signoff_b382b4c_top,cwl_top,signoff,41.9,0.0,2.9,0,0,2780.2,76.9,9.1,17517,b382b
 signoff_2e40526_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,,13782,2e40526
 signoff_2e40526_gather,cwl_gather,signoff,6.8,0.0,11.6,0,0,4900.2,56.0,,38846,2e40526
 signoff_2e40526_top,cwl_top,final,41.9,0.0,2.9,,,,,,,2e40526
+signoff_523fe21_lane,cwl_lane,signoff,9.3,0.0,16.8,0,0,1856.5,60.2,30.3,13782,523fe21
+signoff_523fe21_gather,cwl_gather,signoff,6.8,0.0,11.6,0,0,4900.2,56.0,10.2,38846,523fe21
+signoff_523fe21_top,cwl_top,signoff,41.9,0.0,2.9,0,0,2780.2,76.9,9.1,17517,523fe21

@@ -247,3 +247,16 @@ every crossing between the levels holds by 20.5 ps or more at SS (the
 outputs of ``u_lane0``). The verdict line read
 ``Verdict: met``. The bad-input runs (``--bad-input``) were not repeated
 on this build; the session checks are unchanged apart from their list.
+
+Sign-off of the result
+----------------------
+
+One ``make -j2 NUM_CORES=7 signoff`` from a clean checkout of 523fe21,
+which carries all three mends and the top's reset crossing entry for both
+modes, gave SIGNOFF PASS at every level, and ``signoff run --release``
+passed at each level (``signoff_523fe21.rst``, release 1.3). In that
+build the top's judgement passed its crossings check in mode ``scan``, its
+scan-mode figures equal those above, flat timing met setup at SS and hold
+at SS and FF in both modes with the figures above, every bad input of the
+flat timing script stopped it, and the hand-off scan SDCs, equal to the
+"2e40526" column of the hand-off table above, passed their check.

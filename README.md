@@ -11,36 +11,28 @@ partitions: the gather partition `cwl_gather` (8 crop SRAMs) and the lane
 
 ![Routed top level: gather partition at the west, four lanes 2 x 2, M8 and M9 supply straps over all](runs/cwl_top_route.png)
 
-**Releases.** Release 1.2, built from commit b382b4c, is signed off at
+**Releases.** Release 1.3, built from commit 523fe21, is signed off at
 every level: one `make -j2 NUM_CORES=7 signoff` from a clean checkout of
-b382b4c with an empty build folder (`runs/signoff_b382b4c.rst`) gave
-SIGNOFF PASS for the lane, the gather partition and the top, flat timing
-was met in both modes, every scan chain shifted, the four-state reset check,
-the floorplan, scan and Vt check and the hand-off checks passed, and
-`signoff run --release` gave SIGNOFF PASS at each level. Release 1.2
-changes the gather's bank mapping for reads and fills (`doc/plan.rst`,
-Banks), chosen with the cycle model (`runs/bank_mapping.rst`), so that a
-steady pan on one slot takes 11.00 cycles a query in the model and in the
-bench, where release 1.1 took 12.00; its ports, constraints and budgets
-are release 1.1's. Release 1.1 was built from commit 73db046 and recorded
-in bb7523d (signed off, `runs/signoff_73db046.rst`); release 1.0 was built
-from commit 9a5bd28 and recorded in a7775e7 and 0ab56ec (not signed off).
-Rebuild a release by checking out its build commit and running
+523fe21 with an empty build folder (`runs/signoff_523fe21.rst`) gave
+SIGNOFF PASS for the lane, the gather partition and the top, and
+`signoff run --release` gave SIGNOFF PASS at each level. Flat timing was
+met for setup at SS and for hold at SS and FF in both modes, and the
+hand-off views were written and checked. Against release 1.2, the
+design's assertions are off while `scan_en` is high, mode `scan` times
+`scan_en` and the registers behind clock gates under the 40% port budget
+at every level and in the hand-off scan SDCs, flat timing checks hold at
+SS as well, and the bench shifts the scan chains in mid-traffic
+(`runs/scan_mode_timing.rst`). No design logic, flow step or flow-mode
+constraint changed, and every sign-off figure that both builds recorded is
+the same, except the timed endpoints and exceptions, which now count mode
+`scan` in full. Release 1.2 was built from commit b382b4c
+(signed off, `runs/signoff_b382b4c.rst`), release 1.1 from commit 73db046
+and recorded in bb7523d (signed off, `runs/signoff_73db046.rst`), release
+1.0 from commit 9a5bd28 and recorded in a7775e7 and 0ab56ec (not signed
+off). Rebuild a release by checking out its build commit and running
 `make -j2 NUM_CORES=7 signoff` with an empty build folder
 (`doc/integration.rst`, Handover note). The repository carries no tags;
 releases are named by their commits.
-
-Commits d2b3491 to 2e40526 change no netlist and no flow step. The
-design's assertions are off while `scan_en` is high, mode `scan` times
-`scan_en` under its 40% budget at every level, flat timing also checks hold
-at SS, and the bench shifts the scan chains in mid-traffic
-(`runs/scan_mode_timing.rst`). A sign-off build of 2e40526 gave SIGNOFF
-PASS for the lane and the gather partition, and its top passed the slack,
-constrained and clocks checks in runs of their own, with flat timing met
-at SS and FF in both modes; the build was stopped during the top's
-judgement, after its crossings check had failed on the reset crossing in
-mode `scan`, which `signoff/cwl_top.toml` now lists for both modes
-(`runs/signoff_2e40526.rst`). Release 1.2 stays the signed-off release.
 
 The RTL is frozen at commit c669bc0, with a die of 361.80 um by 180.90 um
 (65,449.6 um2), the gather partition 168.858 um by 176.58 um and the lane
@@ -50,10 +42,12 @@ from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Every figure comes from the sign-off build of commit b382b4c (release 1.2,
-`make -j2 NUM_CORES=7 signoff`, `runs/signoff_b382b4c.rst`) unless its
-source says otherwise; release 1.1's figures are in
-`runs/signoff_73db046.rst`. Paths that touch the SRAMs and register files
+Every figure comes from the sign-off build of commit 523fe21 (release 1.3,
+`make -j2 NUM_CORES=7 signoff`, `runs/signoff_523fe21.rst`) unless its
+source says otherwise; each figure below that release 1.2's build
+(`runs/signoff_b382b4c.rst`) also measured has the same value there, and
+release 1.1's figures are in `runs/signoff_73db046.rst`. Paths that touch
+the SRAMs and register files
 rest on their typical-only views, and the top's own sign-off times the
 partitions by their abstracts, so those figures are estimates.
 
@@ -62,8 +56,8 @@ partitions by their abstracts, so those figures are estimates.
 | Sustained rate | at most 11.0 cycles per query | 10.03 (release 1.1: 10.06) | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
 | Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
-| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +6.8 ps, top +41.9 ps; flat +7.1 ps in both modes | `signoff run`; `scripts/flat_timing.py` |
-| Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +5.2 ps at FF in both modes, and +2.9 ps at SS in both modes on the build of 2e40526 | `signoff run`; `scripts/flat_timing.py` |
+| Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +6.8 ps, top +41.9 ps; flat +7.1 ps (mode `func`) and +344.3 ps (mode `scan`) | `signoff run`; `scripts/flat_timing.py` |
+| Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +2.9 ps at SS and +5.2 ps at FF in both modes | `signoff run`; `scripts/flat_timing.py` |
 | Clock slew at TT | at most 60 ps | lane 21.6, gather 37.5, top 34.9 | `signoff run` |
 | Port-register skew | 5% of the period (44.4 ps) | lane 17.4, gather 31.9, top 34.6 | `signoff run` |
 | Budget revision | exactly one, port slack before and after | revision 1; worst port slack 57.1 ps before, 7.5 ps after (gather fill inputs, release 1.0) | `runs/budget_revision.rst` |
@@ -136,11 +130,13 @@ check on the placed and the routed levels, the scan shift simulation
 (`tests/scan/run_scan.sh`), the four-state reset check and the flat timing
 (`scripts/flat_timing.py`),
 and writes and checks the hand-off views (`make handoff`).
-With `-j2` the two partitions build side by side and are judged while the top builds; the build of 73db046 took 2 hours 24 minutes on 15 cores. Single stages run as
+With `-j2` the two partitions build side by side and are judged while the top builds; the build of 73db046 took 2 hours 24 minutes on 15 cores, and that of 523fe21 5 hours 23 minutes, with the three `--release` runs beside it, on a slower machine of 15 cores (the gather's detailed route alone 75 minutes, the top's final database 4 hours 4 minutes after the start). Single stages run as
 `make synth-cwl_lane`, `make route-cwl_gather`, `make final-cwl_top` and so
 on (see `flow/README.rst`). `build/` may be a link to a scratch folder; every
 result is rebuilt from the committed files, and a stage runs again only when
-the content of its inputs changed.
+the content of its inputs or its command changed. The command includes the
+thread count, so a later target on a build (`make handoff`, say) must be
+given the build's `NUM_CORES`, or it runs the stages again.
 
 ## Hand-off views
 
@@ -155,18 +151,11 @@ the partition (`flow/README.rst`, Hand-off views).
 
 ## Open items
 
-- No complete `make signoff` of the commits after release 1.2 has run;
-  the next one must include the top's reset crossing entry for mode `scan`.
-  The top's full judgement, the project's own checks on that build, the hand-off views
-  with the new scan SDCs and `signoff run --release` are still to come
-  (`runs/signoff_2e40526.rst`). On the machine that ran it, the build took
-  about 4 h 45 min to the top's final database.
-
 - A synthesis of the scheduler alone at SS gives its grant loop 10 cell
   levels against release 1.1's 13, but 78 ps more delay, so the script's
   own delay line fails (`scripts/scheduler_depth.sh`,
   `runs/bank_mapping.rst`); the routed gather meets setup at +6.8 ps in
-  release 1.2.
+  releases 1.2 and 1.3.
 - One gather mutant survives the bench (29 of 30 caught): a clock gate
   forced open that reloads lane 1's return data while its valid is low,
   which only the gather's own ports show (`runs/mutants.rst`).
@@ -174,14 +163,17 @@ the partition (`flow/README.rst`, Hand-off views).
   with release 1.1's mapping). The 30-cycle bound holds when neither the
   query nor any query ahead of it meets a bank conflict; the model gives a
   lone conflict-free query 26 (`runs/bank_mapping.rst`).
-- The top repeats from end to end at a fixed thread count: two top builds
-  of b382b4c on the same partition views gave equal databases at every
-  stage (`runs/top_repeatability.rst`). Two full builds of the partitions
-  of one commit have not been compared.
+- The builds repeat at a fixed thread count: two top builds of b382b4c on
+  the same partition views, and the full builds of 2e40526 and 523fe21,
+  whose flow inputs are the same, gave equal databases at every stage
+  except the partitions' global route (`runs/top_repeatability.rst`).
+  The partitions' global route runs on seven threads and its database differed by checksum between the two full
+  builds, though the routed databases were equal; one pair does not show
+  that it repeats every time.
 - The top's hold is thin: +2.9 ps at SS on the scan hop from the query
   unit's `credits[0]` into `req_valid`'s SI, and +5.2 ps at FF into the
   window merge's lane 0 buffer. The flow holds 10 ps of margin, and
-  sign-off reads less on these paths (`runs/signoff_b382b4c.rst`).
+  sign-off reads less on these paths (`runs/signoff_523fe21.rst`).
 - The gather's routed slew is repaired by a split of nets over 290 ps
   after routing (`runs/gather_route_slew.rst`); output ports are left to
   the parent, and `fwd_query_valid` reads 351 ps at the flow's port load.
@@ -194,5 +186,11 @@ the partition (`flow/README.rst`, Hand-off views).
   (`flow/README.rst`).
 - Paths through the SRAMs and register files rest on their typical-only
   views with a 10% derate; replace the memories with your library's.
+- CI took 2,424 s on the landing of 523fe21, about twice the 1,235 to
+  1,525 s of the landings before it, against a target near 20 minutes.
+  The sign-off builds of 2e40526 and 523fe21 ran their long steps slower by
+  a similar factor (the gather's detailed route 83 and 75 minutes, where
+  release 1.2's build took about 45), so a slower machine is the likely
+  cause; CI was not timed step by step on it.
 - Mutant survivors that the bench cannot reach are listed with their
   reasons in `runs/mutants.rst`.
