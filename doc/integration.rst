@@ -448,8 +448,10 @@ What a user should still know:
   unit (``credits[0]`` into ``req_valid``'s SI) and +5.2 ps at FF into the
   window merge, in the top's sign-off.
 - Lone queries whose levels meet in a bank can take up to 34 cycles. The
-  30-cycle latency bound holds when neither the query nor any query ahead
-  of it meets a bank conflict (26 for a lone query).
+  30-cycle latency bound holds only under the condition in :doc:`plan`
+  (Latency budget), which also asks that the queries transfer at least 10
+  cycles apart; queries offered closer wait for the windows ahead of them
+  (26 cycles for a lone query).
 - Hand-off scan SDCs of release 1.2 and earlier hold ``scan_en`` at 1, so
   plain OpenSTA leaves the registers behind the clock gates and
   ``scan_en``'s own paths untimed in them; time shift with release 1.3's.

@@ -8,10 +8,10 @@ pixel position, scales the position to four pyramid levels, reads 10 rows of
 produces a 9 x 9 window per level by separable bilinear interpolation to 12
 bits. It accepts one query every 11 cycles sustained and every 10 at best, at
 1.125 GHz (888 ps), and returns the last beat of a window within 30 cycles of
-the query's acceptance when nothing conflicts. It sits between the flow-state
-buffer and the volume-staging DMA on its west side and the recurrent update
-engine on its east side. The ports, formats and handshakes are in
-:doc:`interface`.
+the query's acceptance under the condition that the Latency budget below
+states. It sits between the flow-state buffer and the volume-staging DMA on
+its west side and the recurrent update engine on its east side. The ports,
+formats and handshakes are in :doc:`interface`.
 
 The engine is built in ASAP7 as a top level, ``cwl_top``, with two hardened
 partitions: the gather partition ``cwl_gather``, placed once as ``u_gather``,
@@ -149,9 +149,11 @@ Latency budget
 --------------
 
 Cycles count from the edge at which the query transfers to the edge at
-which its last beat transfers. The 30-cycle bound holds when neither the
-query nor any query ahead of it meets a bank conflict, with ``window_ready``
-high.
+which its last beat transfers. The 30-cycle bound holds when the queries
+transfer at least 10 cycles apart, window_ready is high, and neither the
+query nor any query ahead of it has two levels that need one bank for the
+same row index. Ten cycles a query is the engine's best rate, so a query
+that transfers sooner waits for the windows ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +466,8 @@ A lone query reaches its last beat within 26 cycles whenever no two of its
 levels need one bank for the same row index, over every set of first rows
 from -10 to 16 at the four levels (77,925 of the 531,441 sets). The centred
 query is one of them. A query whose levels do meet in a bank takes up to 34
-cycles, against 32 with release 1.1's mapping. The 30-cycle bound holds
-without bank conflicts. The latency table of
+cycles, against 32 with release 1.1's mapping, and lies outside the
+condition of the 30-cycle bound (Latency budget). The latency table of
 ``python3 model/cwl_model.py latency`` moves level 0 from -10 to 16 while the
 other levels stay at row 4. Nothing ties a query's acceptance to the phase of
 the rotating level pointer, and over its four phases the worst of the table

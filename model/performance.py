@@ -96,9 +96,10 @@ def print_latency(depth=4, mapping=None):
     print(f"{'first row':16s}" + "".join(f"{row_latency[offset]:4d}" for offset in offsets))
     print(f"{'first column':16s}" + "".join(f"{column_latency[offset]:4d}" for offset in offsets))
 
-    # Sample independent first rows at every level and every slot. The bound
-    # holds for queries without bank conflict, so queries whose levels need
-    # one bank at the same row index are reported apart.
+    # Sample independent first rows at every level and every slot, one lone
+    # query at a time. The bound's condition (doc/plan.rst, Latency budget)
+    # excludes bank conflicts, so queries whose levels need one bank at the
+    # same row index are reported apart.
     generator = random.Random(7)
     samples = [[-1, 1, 2, 3]] + [[generator.randint(FIRST_MIN, FIRST_MAX) for _ in range(LEVELS)]
                                  for _ in range(1000)]

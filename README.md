@@ -55,7 +55,7 @@ partitions by their abstracts, so those figures are estimates.
 |---|---|---|---|
 | Sustained rate | at most 11.0 cycles per query | 10.03 (release 1.1: 10.06) | bench `workload`, every level's sign-off run |
 | Sustained rate, steady pan of one slot | at most 11.0 | 11.00 (release 1.1: 12.00) | model `sweep`, bench `pan` (`FIGURE pan_one_slot_interval_cycles`); DR9, DR12 |
-| Latency, no conflict or back-pressure | at most 30 cycles | 26 | bench `latency` |
+| Latency, under the condition in `doc/plan.rst` (Latency budget) | at most 30 cycles | 26 | bench `latency` |
 | Clock, SS 0.63 V 100 C, routed and extracted | 888 ps, setup met | lane +9.3 ps, gather +6.8 ps, top +41.9 ps; flat +7.1 ps (mode `func`) and +344.3 ps (mode `scan`) | `signoff run`; `scripts/flat_timing.py` |
 | Hold, routed and extracted | met | lane +16.8 ps, gather +11.6 ps (FF), top +5.2 ps at FF and +2.9 ps at SS (the scan hop into `u_query_unit.req_valid`); flat +2.9 ps at SS and +5.2 ps at FF in both modes | `signoff run`; `scripts/flat_timing.py` |
 | Clock slew at TT | at most 60 ps | lane 21.6, gather 37.5, top 34.9 | `signoff run` |
@@ -160,8 +160,9 @@ the partition (`flow/README.rst`, Hand-off views).
   forced open that reloads lane 1's return data while its valid is low,
   which only the gather's own ports show (`runs/mutants.rst`).
 - Lone queries whose levels meet in a bank can take up to 34 cycles (32
-  with release 1.1's mapping). The 30-cycle bound holds when neither the
-  query nor any query ahead of it meets a bank conflict; the model gives a
+  with release 1.1's mapping). The 30-cycle bound holds only under the
+  condition that `doc/plan.rst` (Latency budget) states, which also asks
+  that the queries transfer at least 10 cycles apart; the model gives a
   lone conflict-free query 26 (`runs/bank_mapping.rst`).
 - The builds repeat at a fixed thread count: two top builds of b382b4c on
   the same partition views, and the full builds of 2e40526 and 523fe21,
